@@ -79,3 +79,30 @@ chan_route_4 and chan_route_5
 -----------------------------
 
 The two misses of chan_route_3 came from an ``o21ai_1`` driving 800 um of wire at 2.4 ns of slew. Sign-off extracts about 12% more capacitance at the slow corner than the flow's own report, which had shown +0.29 ns. ``SLEW_MARGIN`` went to 50 and ``SETUP_SLACK_MARGIN`` to 0.2. Run 4 met timing, but its GDS had lost its vias, because a copied ``klayout.lyt`` pointed at a deleted technology LEF. The GDS was streamed again from a regenerated ``.lyt`` (run 5). Run 5 passed every check but record: setup +0.517 ns (slow) and +2.71 ns (fast), hold +0.061 ns (slow) and +0.013 ns (fast) in every mode, clock latency 1.55 ns and skew 0.26 ns, IR drop 0.15%, 43.6 mW, 31,515 placed cells, 47.7% of the core less macros and halos. The stages up to global placement came from a copy of an earlier variant built by the same files, and the GDS was streamed by hand, so a clean rebuild of run 5 has not been made.
+
+chan_route_6
+------------
+
+The partition was built again from an empty build folder with the committed files (``make views THREADS=8``), in 47 minutes, 37 of them in detailed routing. Its abstract, netlist and three timing views came out byte for byte equal to those of run 5, each view written in a session of its own. ``signoff run signoff/utx_chan.toml --record`` ended in SIGNOFF PASS, with 28 checks passed. Frozen, rebuilt, levels, goals, faults and record had nothing to judge, and its figures are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - chan_route_6
+   * - Setup slack, slow, every mode
+     - +0.517 ns
+   * - Hold slack, fast, every mode
+     - +0.013 ns
+   * - Placed cells
+     - 31,515 (synthesis 31,796)
+   * - Utilization (sign-off, cells and macros over the core)
+     - 56.6%
+   * - Power, workload
+     - 43.6 mW
+   * - Line and branch coverage
+     - 99.2% and 98.8%
+   * - Mutants killed
+     - 93.3% (control 80%)
+   * - DRC, LVS, antenna
+     - 0 markers, clean, clean

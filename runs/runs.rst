@@ -76,3 +76,13 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - not run
      - 19,840
      -
+   * - chan_route_6
+     - utx_chan
+     - sign-off, SIGNOFF PASS
+     - +0.517
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 31,515
+     - 520,952
