@@ -101,4 +101,4 @@ The plan was read against the requirements for faults in normal operation, at li
      - The integer and fractional parts of a ranging update took effect on different bursts, an error of 0.8 tick for a change of 0.2.
      - serious
      - The scheduler latches the whole offset at release and sends the fraction in the burst descriptor.
-     - ``ranging`` (offsets with a fraction, set before traffic). A change of the offset between two bursts is not yet in a case.
+     - ``ranging``: offsets with a fraction set before traffic, then channel 3 moved from 2048.25 to 1.5 ticks while a burst is on air. That burst keeps 2048.25, the next one is released 1 tick earlier than with no offset and carries a fraction of 0.5, and both match the model sample for sample.

@@ -334,7 +334,7 @@ SWEEP_LONG_WORDS = 140
 
 def case_ranging():
     case = Case("ranging", 202, "TDMA timing offsets 0, 1, 2048 and 2048.25 ticks, then every profile, "
-                "one burst of 140 words")
+                "one burst of 140 words, then an offset change between two bursts")
     k, mt = 0, 0
     offsets = [0, 1 << 5, 2048 << 5, (2048 << 5) | 8]
     carriers = [9.6, 16.0, 22.4, 28.8]
@@ -392,6 +392,33 @@ def case_ranging():
         case.read_top(channel, TOP_LATE_COUNT, 0, f"LATE_COUNT[{channel}] after the sweep")
         case.read_chan(channel, REG_STATUS, 0, f"STATUS[{channel}] after the sweep")
         case.read_top(channel, TOP_QUEUE_LEVEL, 0, f"QUEUE_LEVEL[{channel}] after the sweep")
+
+    # send burst A on channel 3 at 2048.25 ticks
+    moved = (1 << 5) | 16
+    words_a = 40
+    count_a = symbol_count(sweep[3][0], words_a)
+    release_a = case.tick_late + 40
+    case.burst(3, release_a + lead + (offsets[3] >> 5), 0, case.payload(words_a))
+
+    # move channel 3 to 1.5 ticks while A is on air
+    case.wait_tick(release_a + 20)
+    case.top(3, TOP_TIMING_OFFSET, moved)
+    case.read_top(3, TOP_TIMING_OFFSET, moved, "TIMING_OFFSET[3] moved")
+
+    # send burst B for the new offset, 12 symbol periods after A
+    words_b = 30
+    count_b = symbol_count(sweep[3][4], words_b)
+    release_b = release_a + (count_a + 12) * symbol_ticks(k)
+    case.burst(3, release_b + lead + (moved >> 5), 4, case.payload(words_b))
+    if case.tick_late + 20 > release_b:
+        raise ValueError("ranging: burst B sent after its release")
+    end = release_b + (count_b + model.RRC_SPAN + 4) * symbol_ticks(k) + LEAD_FIXED
+
+    # check that neither burst was dropped
+    case.wait_tick(end + 10)
+    case.read_top(3, TOP_LATE_COUNT, 0, "LATE_COUNT[3] after the move")
+    case.read_chan(3, REG_STATUS, 0, "STATUS[3] after the move")
+    case.read_top(3, TOP_QUEUE_LEVEL, 0, "QUEUE_LEVEL[3] after the move")
     return case, end + 60
 
 

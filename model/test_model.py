@@ -158,6 +158,29 @@ def test_lead():
     assert model.frame_ticks(5, 0) == 128 * 64
 
 
+def test_offset_latched_at_release():
+    # move channel 0 from 2048.25 to 1.5 ticks while burst A is on air
+    lead = model.lead_ticks(0, 0)
+    actions = []
+
+    def write(cycle, address, data):
+        actions.append(dict(kind="write", cycle=cycle, address=address, data=data))
+
+    def burst(cycle, start, words):
+        beats = [start, words] + [0x9C3A5E17] * words
+        for index, data in enumerate(beats):
+            actions.append(dict(kind="beat", cycle=cycle + index, tdest=0, data=data, keep=0xF,
+                                last=index == len(beats) - 1))
+
+    write(10, model.top_channel_address(0, model.TOP_TIMING_OFFSET), (2048 << 5) | 8)
+    burst(100, 100 + lead + 2048, 4)
+    write(130 * model.TICK_CYCLES, model.top_channel_address(0, model.TOP_TIMING_OFFSET), (1 << 5) | 16)
+    burst(131 * model.TICK_CYCLES, 400 + lead + 1, 4)
+    modulator = model.Modulator(actions, 600).run()
+    anchors = [(anchor.tick, anchor.fraction) for anchor in modulator.channels[0].anchors]
+    assert anchors == [(100, 8), (400, 16)], anchors
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 

@@ -653,7 +653,10 @@ class Modulator:
                 self.frame_grid_restart(channel)
             elif offset == TOP_TIMING_OFFSET:
                 channel.timing_offset = data
-                self.frame_grid_restart(channel)
+                # Allow the write on a busy TDMA channel, whose bursts latch the
+                # offset at release. Only an S-CDMA frame grid has to be idle.
+                if channel.config["mode"] == 1:
+                    self.frame_grid_restart(channel)
             return
         if 0x800 <= address < 0x1000:
             channel = self.channels[(address - 0x800) >> 9]
