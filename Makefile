@@ -13,14 +13,17 @@ ORFS_CHAN = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/utx_chan/c
 	WORK_HOME=$(PROJECT)/build/utx_chan FLOW_VARIANT=base NUM_CORES=$(THREADS)
 ORFS_TOP = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/utx_top/config.mk \
 	WORK_HOME=$(PROJECT)/build/utx_top FLOW_VARIANT=base NUM_CORES=$(THREADS)
+ORFS_TOP_ECO = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/utx_top/config.mk \
+	WORK_HOME=$(PROJECT)/build/utx_top FLOW_VARIANT=eco NUM_CORES=$(THREADS)
 CHAN_RESULTS = build/utx_chan/results/ihp-sg13g2/utx_chan/base
 TOP_RESULTS = build/utx_top/results/ihp-sg13g2/utx_top/base
+TOP_ECO_RESULTS = build/utx_top/results/ihp-sg13g2/utx_top/eco
 CHAN_VIEWS = build/utx_chan/views
 CORNERS_ONE_BY_ONE = fast typ slow
 
 .PHONY: all ci ci-function ci-flow tables cases model-test bench bench-chan \
 	chan-place chan-early-views early-chan top-synth early-top \
-	chan views top signoff signoff-chan signoff-top own-checks own-checks-faults clean
+	chan views top-base top-eco top signoff signoff-chan signoff-top own-checks own-checks-faults clean
 
 all: views top
 
@@ -84,9 +87,27 @@ views: chan
 		VIEW_CORNER=$$corner WORK_HOME=$(PROJECT)/build/utx_chan openroad -exit -no_init -threads $(THREADS) flow/utx_chan/views.tcl || exit 1; \
 	done
 
-# Top to GDS with the partition's views
-top: views
+# Top to GDS with the partition's views, then one ECO round on the extracted routed database
+# The ECO variant takes the flow's report and GDS steps from the repaired database.
+ECO_SETTINGS = ECO_INPUT=$(PROJECT)/$(TOP_RESULTS)/6_final.odb ECO_OUTPUT=$(PROJECT)/$(TOP_ECO_RESULTS) \
+	ECO_REPORTS=$(PROJECT)/build/utx_top/reports/ihp-sg13g2/utx_top/eco CHAN_VIEWS=$(PROJECT)/$(CHAN_VIEWS) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TOP_SDC_FILE=$(PROJECT)/constraints/utx_top.sdc \
+	RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	FILL_CONFIG=$(FLOW_HOME)/platforms/ihp-sg13g2/fill.json \
+	FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" DECAP_CELLS="sg13g2_decap_8 sg13g2_decap_4" \
+	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 THREADS=$(THREADS)
+
+top-base: views
 	$(ORFS_TOP)
+
+top-eco:
+	env $(ECO_SETTINGS) bash flow/utx_top/eco.sh
+	$(ORFS_TOP_ECO) do-6_report do-gds
+
+top: top-base
+	$(MAKE) top-eco THREADS=$(THREADS)
 
 # Sign-off of every level from a clean checkout
 signoff-chan: chan

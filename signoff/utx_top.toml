@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/utx_top/results/ihp-sg13g2/utx_top/base/1_2_yosys.v"
-odb = "build/utx_top/results/ihp-sg13g2/utx_top/base/6_final.odb"
-gds = "build/utx_top/results/ihp-sg13g2/utx_top/base/6_final.gds"
+odb = "build/utx_top/results/ihp-sg13g2/utx_top/eco/6_final.odb"
+gds = "build/utx_top/results/ihp-sg13g2/utx_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -120,8 +120,8 @@ load_ff = 20
 
 # six taps a rail from the chip grid, on the TopMetal2 bars: three south, three north
 [power]
-sources.VDD = [["TopMetal2", 658.16, 41.34], ["TopMetal2", 1974.48, 41.34], ["TopMetal2", 3290.80, 41.34], ["TopMetal2", 658.16, 1934.26], ["TopMetal2", 1974.48, 1934.26], ["TopMetal2", 3290.80, 1934.26]]
-sources.VSS = [["TopMetal2", 658.16, 21.34], ["TopMetal2", 1974.48, 21.34], ["TopMetal2", 3290.80, 21.34], ["TopMetal2", 658.16, 1914.26], ["TopMetal2", 1974.48, 1914.26], ["TopMetal2", 3290.80, 1914.26]]
+sources.VDD = [["TopMetal2", 658.16, 37.34], ["TopMetal2", 1974.48, 37.34], ["TopMetal2", 3290.80, 37.34], ["TopMetal2", 658.16, 1879.64], ["TopMetal2", 1974.48, 1879.64], ["TopMetal2", 3290.80, 1879.64]]
+sources.VSS = [["TopMetal2", 658.16, 21.34], ["TopMetal2", 1974.48, 21.34], ["TopMetal2", 3290.80, 21.34], ["TopMetal2", 658.16, 1863.64], ["TopMetal2", 1974.48, 1863.64], ["TopMetal2", 3290.80, 1863.64]]
 
 # AXI4-Lite responses
 [[allow]]

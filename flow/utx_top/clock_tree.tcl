@@ -1,178 +1,77 @@
 # Clock tree balance and timing repair
-source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_procs.tcl]
 set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-# Latency of a clock pin at a corner, midway between early and late, in ns
-proc pin_latency {name corner} {
-  sta::worst_slack_cmd max
-  set pin [get_pins $name]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $times core_clk $corner]]
+# Split the long leaf nets of the tree
+# The tree builder leaves some leaf nets, and some clock gates' own output nets, spread over hundreds
+# of microns, and their far clock pins then see a slow edge. Loads beyond reach of the driver go
+# behind a buffer of their own, one for each group of nearby loads, before the branches are padded.
+proc centre_of {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-
-# Spread of the top registers' latencies at a corner, in ns, the AXI4-Lite registers included
-proc register_spread {corner} {
-  set low 1e9
-  set high -1e9
-  set all [::clock_arrival::latencies [::clock_arrival::macros]]
-  foreach clock {core_clk axil_clk} {
-    if {![dict exists $all $clock]} {
-      continue
-    }
-    set offset [expr {$clock eq "axil_clk" ? [divided_offset $corner] : 0.0}]
-    dict for {pin corners} [dict get $all $clock] {
-      set time [sta::time_sta_ui [expr {[dict get $corners $corner] + $offset}]]
-      set low [expr {min($low, $time)}]
-      set high [expr {max($high, $time)}]
-    }
-  }
-  return [list $low $high]
-}
-
-# Read the partitions' register latency from their slow timing view
-# A placed abstract has no built tree, so CLOCK_PARTITION_LATENCY can stand in for it.
-if {[info exists ::env(CLOCK_PARTITION_LATENCY)] && $::env(CLOCK_PARTITION_LATENCY) ne ""} {
-  set partition_latency $::env(CLOCK_PARTITION_LATENCY)
-  puts "Partition register latency [format %.3f $partition_latency] ns, as given"
-} else {
-  set file [open $::env(CHAN_SLOW_LIB)]
-  set view [read $file]
-  close $file
-  set start [string first {pin("clk")} $view]
-  set clock_pin [string range $view $start [expr {$start + 2000}]]
-  foreach bound {min max} {
-    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"} $bound]
-    if {![regexp $pattern $clock_pin -> value]} {
-      utl::error FLW 942 "No ${bound}_clock_tree_path on clk in $::env(CHAN_SLOW_LIB)."
-    }
-    set latency($bound) $value
-  }
-  set partition_latency [expr {($latency(min) + $latency(max)) / 2.0}]
-  puts "Partition register latency [format %.3f $partition_latency] ns, from $latency(min) to $latency(max) in the slow view"
-}
-
-# Find the partitions' target: their clock pins' mean latency plus their register latency
-set partitions [lsort [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} continue
-  $inst getName
-}]]
-set pin_sum 0.0
-foreach name $partitions {
-  set pin_sum [expr {$pin_sum + [pin_latency $name/clk slow]}]
-}
-set partition_target [expr {$pin_sum / [llength $partitions] + $partition_latency}]
-
-# Offset from axil_clk's latency to the true latency behind the divide-by-two gate, in seconds
-# With both corners in one session the generated clock takes a mixed latency up to its gate, 0.8 ns
-# short at the slow corner. The gate's clock pin sees core_clk correctly, so the registers behind
-# it count from there, plus the gate's own delay.
-proc divided_offset {corner} {
-  set gate [get_full_name [get_cells -of_objects [lindex [get_property [get_clocks axil_clk] sources] 0]]]
-  set clock_pin [::clock_arrival::at_vertex [lindex [[get_pins $gate/CLK] vertices] 0] rise]
-  set output_pin [::clock_arrival::at_vertex [lindex [[get_pins $gate/GCLK] vertices] 0] rise]
-  with_output_to_variable arc [list report_dcalc -from $gate/CLK -to $gate/GCLK -corner $corner -max -digits 4]
-  regexp {Delay = ([-0-9.]+)} $arc -> delay
-  return [expr {[dict get $clock_pin core_clk $corner] + [sta::time_ui_sta $delay] - [dict get $output_pin axil_clk $corner]}]
-}
-
-# Register latencies of the top tree at the slow corner, by instance
-# The AXI4-Lite registers count too, since they sit on the same tree behind the divide-by-two gate.
-proc register_latencies {} {
-  set found {}
-  set all [::clock_arrival::latencies [::clock_arrival::macros]]
-  dict for {pin corners} [dict get $all core_clk] {
-    dict set found [[[sta::sta_to_db_pin $pin] getInst] getName] [sta::time_sta_ui [dict get $corners slow]]
-  }
-  if {[dict exists $all axil_clk]} {
-    set offset [divided_offset slow]
-    dict for {pin corners} [dict get $all axil_clk] {
-      dict set found [[[sta::sta_to_db_pin $pin] getInst] getName] [sta::time_sta_ui [expr {[dict get $corners slow] + $offset}]]
-    }
-  }
-  return $found
-}
-
-# Latest register latency below a tree node, a buffer or a clock gate
-proc latest_below {inst latencies} {
-  set latest -1e9
-  set output [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet]
-  if {$output eq "NULL"} {
-    return $latest
-  }
-  foreach iterm [$output getITerms] {
-    set load [$iterm getInst]
+proc far_groups {net reach} {
+  lassign [centre_of [$net getFirstOutput]] x0 y0
+  set groups {}
+  foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {[dict exists $latencies [$load getName]]} {
-      set latest [expr {max($latest, [dict get $latencies [$load getName]])}]
-    } elseif {[$load findITerm GCLK] ne "NULL" || [string match sg13g2_buf_* [[$load getMaster] getName]]} {
-      set latest [expr {max($latest, [latest_below $load $latencies])}]
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return {}
     }
-  }
-  dict set ::latest_below [$inst getName] $latest
-  return $latest
-}
-
-# Pad a node's input so that its latest register meets the target, then its children
-# Delay goes in as high in the tree as it can, so that one buffer serves a whole early branch.
-proc pad_node {block inst target above step um} {
-  set latest [dict get $::latest_below [$inst getName]]
-  if {$latest < -1e8} {
-    return
-  }
-  set count [expr {int(floor(($target - $latest - $above) / $step))}]
-  set input [expr {[$inst findITerm GCLK] ne "NULL" ? "CLK" : "A"}]
-  lassign [$inst getLocation] x y
-  for {set i 0} {$i < $count} {incr i} {
-    set net [[$inst findITerm $input] getNet]
-    set driver [[$net getFirstOutput] getInst]
-    set held [list [$net isDoNotTouch] [$driver isDoNotTouch] [$inst isDoNotTouch]]
-    $net setDoNotTouch 0
-    $driver setDoNotTouch 0
-    $inst setDoNotTouch 0
-    set buffer [insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) -load_pins [$inst getName]/$input \
-      -location [list [expr {$x / double($um) - 3.0 * ($i + 1)}] [expr {$y / double($um)}]] \
-      -buffer_name clock_pad_$::pads -net_name clock_pad_${::pads}_net]
-    $net setDoNotTouch [lindex $held 0]
-    $driver setDoNotTouch [lindex $held 1]
-    $inst setDoNotTouch [lindex $held 2]
-    [sta::sta_to_db_inst $buffer] setDoNotTouch 1
-    incr ::pads
-  }
-  set above [expr {$above + max(0, $count) * $step}]
-  set output [$inst findITerm [expr {$input eq "CLK" ? "GCLK" : "X"}]]
-  foreach iterm [[$output getNet] getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isInputSignal] && [dict exists $::latest_below [$load getName]]} {
-      pad_node $block $load $target $above $step $um
-    }
-  }
-}
-
-# Register latencies below a tree node, a buffer or a clock gate
-proc latencies_below {inst latencies} {
-  set found {}
-  set output [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet]
-  if {$output eq "NULL"} {
-    return $found
-  }
-  foreach iterm [$output getITerms] {
-    set load [$iterm getInst]
-    if {![$iterm isInputSignal]} {
+    lassign [centre_of $iterm] x y
+    if {abs($x - $x0) + abs($y - $y0) <= $reach} {
       continue
     }
-    if {[dict exists $latencies [$load getName]]} {
-      lappend found [dict get $latencies [$load getName]]
-    } elseif {[$load findITerm GCLK] ne "NULL" || [string match sg13g2_buf_* [[$load getMaster] getName]]} {
-      lappend found {*}[latencies_below $load $latencies]
+    set placed 0
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [lindex $groups $g] gx gy pins
+      if {abs($x - $gx) + abs($y - $gy) <= $reach} {
+        lappend pins $iterm
+        lset groups $g [list $gx $gy $pins]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $iterm]]
     }
   }
-  return $found
+  return $groups
 }
+set split 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set net [[$inst findITerm X] getNet]
+  } elseif {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+    # A gate whose registers hang on its output directly, with no tree below it
+    set net [[$inst findITerm GCLK] getNet]
+  } else {
+    continue
+  }
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach group [far_groups $net [expr {$::env(CLOCK_LEAF_REACH) * $um}]] {
+    lassign $group x y pins
+    set names [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell $::env(CLOCK_SPLIT_CELL) -load_pins [get_pins $names] \
+      -location [list [expr {$x / double($um)}] [expr {$y / double($um)}]] \
+      -buffer_name clock_split_$split -net_name clock_split_${split}_net
+    incr split
+  }
+}
+puts "Long clock leaf nets split: $split buffers"
+estimate_parasitics -placement
+
+# Read the partitions' register latency and the partitions' target
+set partition_latency [partition_view_latency]
+set partitions [partition_names $block]
+set partition_target [partition_target $partitions $partition_latency]
 
 # Lift late clock gates up the tree
 # A gate with a deep tree of its own, the divide-by-two gate first of all, leaves its registers later

@@ -65,6 +65,7 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_replace.tcl
 # Macro placement, blockages and power grid
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/blockages.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
@@ -94,6 +95,8 @@ export CLOCK_HTREE_OFFSET = 16
 export CLOCK_BALANCE_CELL = sg13g2_buf_2
 export CLOCK_PAD_STEP = 0.1
 export CLOCK_PAD_PERCENTILE = 99
+export CLOCK_LEAF_REACH = 150
+export CLOCK_SPLIT_CELL = sg13g2_buf_4
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 200
@@ -116,6 +119,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PARTITION_DIODE_CELL = sg13g2_antennanp
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+# Clock rebalance at global routing: pads come out of branches whose registers lie more than
+# CLOCK_REBALANCE_LATE after the partitions' registers and go into those more than
+# CLOCK_REBALANCE_EARLY before them.
+export CLOCK_REBALANCE_ROUNDS = 6
+export CLOCK_REBALANCE_LATE = 0.15
+export CLOCK_REBALANCE_EARLY = 0.25
 
 # Decap before detailed routing, plain filler after
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4

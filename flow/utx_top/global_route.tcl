@@ -64,3 +64,6 @@ puts "Edge diodes: $inputs on partition inputs, $loads beside gates that partiti
 source [file join [file dirname [info script]] supplies.tcl]
 detailed_placement
 check_placement
+
+# Rebalance the clock tree on global-route parasitics before the flow's own global route and repair
+source [file join [file dirname [info script]] clock_rebalance.tcl]

@@ -55,25 +55,36 @@ for {set c 1} {$c < [llength $chan_boxes]} {incr c} {
   puts "Channel straps centred at [format %.2f $centre]"
 }
 
-# TopMetal2 bars for the taps along the north and south edges
-# Each rail gets one bar at each edge. The north pair lies over the top of the partitions, where it
-# crosses their TopMetal1 straps as well as the channel straps.
-set bar_width 16.0
+# TopMetal2 bars and straps, in the partitions' strap lanes
+# The partitions keep their TopMetal2 fill out of 40 um lanes centred 50 um above every multiple of
+# 100 um from their origin, and a pair of straps up to 30 um wide in a lane keeps the fill rule's
+# space. Every TopMetal2 pair of the top therefore lies on that 100 um grid. The south pair of bars
+# takes the taps along the south edge; the north pair takes the north taps in the partitions'
+# highest lane, where it crosses their TopMetal1 straps as well as the channel straps.
+set chan_bottom 1e9
+foreach inst $partitions {
+  set chan_bottom [expr {min($chan_bottom, [[$inst getBBox] yMin] / double($um))}]
+}
+set lane_pitch 100.0
+set bar_width 12.0
 set bar_spacing 4.0
-set south_offset [expr {$bar_width / 2.0 + 2.0}]
-set north_offset [format %.2f [expr {$chan_top - 12.0 - 1.5 * $bar_width - $bar_spacing - $core_bottom}]]
+set south_offset [expr {$bar_width / 2.0 + 4.0}]
+set highest_lane [expr {$chan_bottom + 50.0 + $lane_pitch * floor(($chan_top - $chan_bottom - 50.0 - 20.0) / $lane_pitch)}]
+set north_offset [format %.2f [expr {$highest_lane - ($bar_width + $bar_spacing) / 2.0 - $core_bottom}]]
 add_pdn_stripe -grid core -layer TopMetal2 -width $bar_width -spacing $bar_spacing \
   -offset $south_offset -number_of_straps 1 -pitch 100.0
 add_pdn_stripe -grid core -layer TopMetal2 -width $bar_width -spacing $bar_spacing \
   -offset $north_offset -number_of_straps 1 -pitch 100.0
-puts "TopMetal2 bars centred at [format %.2f [expr {$core_bottom + $south_offset}]] and [format %.2f [expr {$core_bottom + $north_offset}]]"
+puts "TopMetal2 bars centred at [format %.2f [expr {$core_bottom + $south_offset}]], [format %.2f [expr {$core_bottom + $south_offset + $bar_width + $bar_spacing}]] and [format %.2f [expr {$core_bottom + $north_offset}]], [format %.2f [expr {$core_bottom + $north_offset + $bar_width + $bar_spacing}]]"
 
-# TopMetal2 straps over the whole die, evenly between the bars at 90 um or less
-set gaps [expr {int(ceil(($north_offset - $south_offset) / 90.0))}]
-set pitch [format %.2f [expr {($north_offset - $south_offset) / $gaps}]]
-add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -spacing 6.0 -pitch $pitch \
-  -offset [expr {$south_offset + $pitch}] -number_of_straps [expr {$gaps - 1}]
-puts "TopMetal2 straps: [expr {$gaps - 1}] pairs at $pitch um"
+# TopMetal2 straps in every lane below the north bars, down to the south bars
+set strap_width 8.0
+set strap_spacing 6.0
+set first_lane [expr {$chan_bottom + 50.0 - $lane_pitch * floor(($chan_bottom + 50.0 - $core_bottom - $south_offset - $bar_width - $bar_spacing - 20.0) / $lane_pitch)}]
+set lanes [expr {int(round(($highest_lane - $first_lane) / $lane_pitch))}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $lane_pitch \
+  -offset [format %.2f [expr {$first_lane - ($strap_width + $strap_spacing) / 2.0 - $core_bottom}]] -number_of_straps $lanes
+puts "TopMetal2 straps: $lanes pairs at $lane_pitch um, the first centred at [format %.2f $first_lane]"
 
 # Stack vias from the rails to the straps, and join the straps
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -1,0 +1,180 @@
+# Clock tree procedures shared by the tree step and the rebalance at global routing
+# Latencies come from the sign-off command's clock arrival helpers, at one corner of the session.
+source /opt/signoff/sdc.tcl
+
+# Latency of a clock pin at a corner, midway between early and late, in ns
+proc pin_latency {name corner} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times core_clk $corner]]
+}
+
+# Spread of the top registers' latencies at a corner, in ns, the AXI4-Lite registers included
+proc register_spread {corner} {
+  set low 1e9
+  set high -1e9
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach clock {core_clk axil_clk} {
+    if {![dict exists $all $clock]} {
+      continue
+    }
+    set offset [expr {$clock eq "axil_clk" ? [divided_offset $corner] : 0.0}]
+    dict for {pin corners} [dict get $all $clock] {
+      set time [sta::time_sta_ui [expr {[dict get $corners $corner] + $offset}]]
+      set low [expr {min($low, $time)}]
+      set high [expr {max($high, $time)}]
+    }
+  }
+  return [list $low $high]
+}
+
+# Offset from axil_clk's latency to the true latency behind the divide-by-two gate, in seconds
+# With both corners in one session the generated clock takes a mixed latency up to its gate, 0.8 ns
+# short at the slow corner. The gate's clock pin sees core_clk correctly, so the registers behind
+# it count from there, plus the gate's own delay.
+proc divided_offset {corner} {
+  set gate [get_full_name [get_cells -of_objects [lindex [get_property [get_clocks axil_clk] sources] 0]]]
+  set clock_pin [::clock_arrival::at_vertex [lindex [[get_pins $gate/CLK] vertices] 0] rise]
+  set output_pin [::clock_arrival::at_vertex [lindex [[get_pins $gate/GCLK] vertices] 0] rise]
+  with_output_to_variable arc [list report_dcalc -from $gate/CLK -to $gate/GCLK -corner $corner -max -digits 4]
+  regexp {Delay = ([-0-9.]+)} $arc -> delay
+  return [expr {[dict get $clock_pin core_clk $corner] + [sta::time_ui_sta $delay] - [dict get $output_pin axil_clk $corner]}]
+}
+
+# Register latencies of the top tree at the slow corner, by instance
+# The AXI4-Lite registers count too, since they sit on the same tree behind the divide-by-two gate.
+proc register_latencies {} {
+  set found {}
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {pin corners} [dict get $all core_clk] {
+    dict set found [[[sta::sta_to_db_pin $pin] getInst] getName] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  if {[dict exists $all axil_clk]} {
+    set offset [divided_offset slow]
+    dict for {pin corners} [dict get $all axil_clk] {
+      dict set found [[[sta::sta_to_db_pin $pin] getInst] getName] [sta::time_sta_ui [expr {[dict get $corners slow] + $offset}]]
+    }
+  }
+  return $found
+}
+
+# Latest register latency below a tree node, a buffer or a clock gate
+proc latest_below {inst latencies} {
+  set latest -1e9
+  set output [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet]
+  if {$output eq "NULL"} {
+    return $latest
+  }
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[dict exists $latencies [$load getName]]} {
+      set latest [expr {max($latest, [dict get $latencies [$load getName]])}]
+    } elseif {[$load findITerm GCLK] ne "NULL" || [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      set latest [expr {max($latest, [latest_below $load $latencies])}]
+    }
+  }
+  dict set ::latest_below [$inst getName] $latest
+  return $latest
+}
+
+# Pad a node's input so that its latest register meets the target, then its children
+# Delay goes in as high in the tree as it can, so that one buffer serves a whole early branch.
+proc pad_node {block inst target above step um} {
+  set latest [dict get $::latest_below [$inst getName]]
+  if {$latest < -1e8} {
+    return
+  }
+  set count [expr {int(floor(($target - $latest - $above) / $step))}]
+  set input [expr {[$inst findITerm GCLK] ne "NULL" ? "CLK" : "A"}]
+  lassign [$inst getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set net [[$inst findITerm $input] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set held [list [$net isDoNotTouch] [$driver isDoNotTouch] [$inst isDoNotTouch]]
+    $net setDoNotTouch 0
+    $driver setDoNotTouch 0
+    $inst setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) -load_pins [$inst getName]/$input \
+      -location [list [expr {$x / double($um) - 3.0 * ($i + 1)}] [expr {$y / double($um)}]] \
+      -buffer_name clock_pad_$::pads -net_name clock_pad_${::pads}_net]
+    $net setDoNotTouch [lindex $held 0]
+    $driver setDoNotTouch [lindex $held 1]
+    $inst setDoNotTouch [lindex $held 2]
+    [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+    incr ::pads
+  }
+  set above [expr {$above + max(0, $count) * $step}]
+  set output [$inst findITerm [expr {$input eq "CLK" ? "GCLK" : "X"}]]
+  foreach iterm [[$output getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [dict exists $::latest_below [$load getName]]} {
+      pad_node $block $load $target $above $step $um
+    }
+  }
+}
+
+# Register latencies below a tree node, a buffer or a clock gate
+proc latencies_below {inst latencies} {
+  set found {}
+  set output [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] getNet]
+  if {$output eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[dict exists $latencies [$load getName]]} {
+      lappend found [dict get $latencies [$load getName]]
+    } elseif {[$load findITerm GCLK] ne "NULL" || [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      lappend found {*}[latencies_below $load $latencies]
+    }
+  }
+  return $found
+}
+
+# Partitions' register latency, midway between the slow view's minimum and maximum tree path
+# A placed abstract has no built tree, so CLOCK_PARTITION_LATENCY can stand in for it.
+proc partition_view_latency {} {
+  if {[info exists ::env(CLOCK_PARTITION_LATENCY)] && $::env(CLOCK_PARTITION_LATENCY) ne ""} {
+    puts "Partition register latency [format %.3f $::env(CLOCK_PARTITION_LATENCY)] ns, as given"
+    return $::env(CLOCK_PARTITION_LATENCY)
+  }
+  set file [open $::env(CHAN_SLOW_LIB)]
+  set view [read $file]
+  close $file
+  set start [string first {pin("clk")} $view]
+  set clock_pin [string range $view $start [expr {$start + 2000}]]
+  foreach bound {min max} {
+    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"} $bound]
+    if {![regexp $pattern $clock_pin -> value]} {
+      utl::error FLW 942 "No ${bound}_clock_tree_path on clk in $::env(CHAN_SLOW_LIB)."
+    }
+    set latency($bound) $value
+  }
+  set partition_latency [expr {($latency(min) + $latency(max)) / 2.0}]
+  puts "Partition register latency [format %.3f $partition_latency] ns, from $latency(min) to $latency(max) in the slow view"
+  return $partition_latency
+}
+
+# Names of the partition instances
+proc partition_names {block} {
+  return [lsort [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} continue
+    $inst getName
+  }]]
+}
+
+# The partitions' target: their clock pins' mean latency plus their register latency
+proc partition_target {partitions partition_latency} {
+  set pin_sum 0.0
+  foreach name $partitions {
+    set pin_sum [expr {$pin_sum + [pin_latency $name/clk slow]}]
+  }
+  return [expr {$pin_sum / [llength $partitions] + $partition_latency}]
+}

@@ -1,0 +1,150 @@
+# Rebalance the top clock tree on global-route parasitics
+source [file join [file dirname [info script]] clock_procs.tcl]
+set block [ord::get_db_block]
+set um [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# Delay of a pad buffer at the slow corner, in ns
+# A pad behind the divide-by-two gate carries axil_clk rather than core_clk.
+proc pad_delay {inst} {
+  set times {}
+  foreach pin {A X} {
+    set vertex [lindex [[get_pins [$inst getName]/$pin] vertices] 0]
+    lappend times [::clock_arrival::at_vertex $vertex rise]
+  }
+  set clock [lindex [dict keys [lindex $times 0]] 0]
+  return [sta::time_sta_ui [expr {[dict get [lindex $times 1] $clock slow] - [dict get [lindex $times 0] $clock slow]}]]
+}
+
+# Take a pad buffer out: its loads go back onto its input net
+proc remove_pad {block inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  $input setDoNotTouch 0
+  $output setDoNotTouch 0
+  $inst setDoNotTouch 0
+  set loads [lmap iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $held
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Tree nodes driven by a node: buffers and clock gates on its output net
+proc tree_children {inst} {
+  set pin [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return {}
+  }
+  set children {}
+  foreach iterm [[$pin getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && ([$load findITerm GCLK] ne "NULL" || [string match sg13g2_buf_* [[$load getMaster] getName]])} {
+      lappend children $load
+    }
+  }
+  return $children
+}
+
+# Remove the highest pad on each branch whose registers are all late enough to lose it
+# A branch loses at most one pad a round, since its latencies move once the pad is out. The pads'
+# delays are read before the first edit of the round, while the parasitics still hold.
+proc trim_late {block inst latencies high low} {
+  if {[string match clock_pad_* [$inst getName]]} {
+    set below [latencies_below $inst $latencies]
+    if {[llength $below]} {
+      set latest [tcl::mathfunc::max {*}$below]
+      set earliest [tcl::mathfunc::min {*}$below]
+      if {$latest > $high && $earliest - [dict get $::pad_delays [$inst getName]] >= $low} {
+        remove_pad $block $inst
+        return 1
+      }
+    }
+  }
+  set removed 0
+  foreach child [tree_children $inst] {
+    incr removed [trim_late $block $child $latencies $high $low]
+  }
+  return $removed
+}
+
+# Route globally once, to read the tree on routed wires
+# Balanced on wires from placement, the east branches came out up to 0.6 ns late once routed, so
+# pads come out of late branches and go into early ones until every branch lies in a window
+# around the partitions' registers.
+log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_rebalance.rpt
+estimate_parasitics -global_routing
+
+set partition_latency [partition_view_latency]
+set partitions [partition_names $block]
+set root [$block findInst clock_top]
+set step $::env(CLOCK_PAD_STEP)
+set late_margin $::env(CLOCK_REBALANCE_LATE)
+set early_margin $::env(CLOCK_REBALANCE_EARLY)
+set ::pads [llength [lmap inst [$block getInsts] {
+  if {![string match clock_pad_* [$inst getName]]} continue
+  set inst
+}]]
+set removed_all 0
+set added_all 0
+for {set round 0} {$round < $::env(CLOCK_REBALANCE_ROUNDS)} {incr round} {
+  set target [partition_target $partitions $partition_latency]
+  set latencies [register_latencies]
+  lassign [register_spread slow] low high
+  puts "Round $round: partitions' registers at [format %.3f $target] ns, top registers from [format %.3f $low] to [format %.3f $high] ns"
+
+  set ::pad_delays {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_pad_* [$inst getName]]} {
+      dict set ::pad_delays [$inst getName] [pad_delay $inst]
+    }
+  }
+  set removed [trim_late $block $root $latencies [expr {$target + $late_margin}] [expr {$target - $early_margin}]]
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_rebalance.rpt
+  estimate_parasitics -global_routing
+
+  set latencies [register_latencies]
+  set ::latest_below {}
+  latest_below $root $latencies
+  set before $::pads
+  # The buffer insertion keeps its own parasitics, which it can only do on wires from placement.
+  # Each edit is followed by a whole global route, since incremental routes of the edited nets
+  # read differently from the final route.
+  estimate_parasitics -placement
+  pad_node $block $root [expr {$target - $early_margin + $step}] 0.0 $step $um
+  set added [expr {$::pads - $before}]
+  detailed_placement
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_rebalance.rpt
+  estimate_parasitics -global_routing
+  puts "Round $round: $removed pad buffers taken out of late branches, $added put into early ones"
+  incr removed_all $removed
+  incr added_all $added
+  if {$removed == 0 && $added == 0} {
+    break
+  }
+}
+set target [partition_target $partitions $partition_latency]
+lassign [register_spread slow] low high
+puts "Rebalanced: $removed_all pad buffers out, $added_all in; partitions' registers at [format %.3f $target] ns, top registers from [format %.3f $low] to [format %.3f $high] ns"
+
+set report [open $::env(REPORTS_DIR)/5_clock_rebalance.rpt w]
+puts $report "pad buffers taken out: $removed_all, put in: $added_all"
+foreach corner {slow fast} {
+  foreach name $partitions {
+    puts $report "$corner $name/clk: [format %.3f [pin_latency $name/clk $corner]] ns"
+  }
+  lassign [register_spread $corner] low high
+  puts $report "$corner top registers: mean [format %.3f [mean_clock_arrival core_clk $corner]] ns, from [format %.3f $low] to [format %.3f $high] ns"
+}
+close $report

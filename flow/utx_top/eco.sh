@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# ECO round on the routed top
+set -euo pipefail
+here=$(cd "$(dirname "$0")" && pwd)
+threads=${THREADS:-8}
+mkdir -p "$ECO_OUTPUT" "$ECO_REPORTS"
+run() {
+  local script=$1 log=$2
+  echo "eco: $script"
+  if ! openroad -exit -no_init -threads "$threads" "$here/$script" > "$ECO_REPORTS/$log" 2>&1; then
+    tail -n 30 "$ECO_REPORTS/$log"
+    echo "eco: $script failed (log $ECO_REPORTS/$log)" >&2
+    exit 1
+  fi
+}
+
+# Extract the routed database
+EXTRACT_INPUT=$ECO_INPUT EXTRACT_OUTPUT=$ECO_REPORTS/before run eco_extract.tcl extract_before.log
+
+# Repair and place, then route the touched nets
+run eco_repair.tcl eco_repair.log
+run eco_route.tcl eco_route.log
+test -f "$ECO_OUTPUT/6_1_fill.odb"
+
+# Extract the result and report its figures
+EXTRACT_INPUT=$ECO_OUTPUT/6_1_fill.odb EXTRACT_OUTPUT=$ECO_REPORTS/after run eco_extract.tcl extract_after.log
+run eco_figures.tcl eco_figures.log
+cat "$ECO_REPORTS/eco.rpt"

@@ -1,0 +1,35 @@
+# ECO routing on the routed top
+source [file join [file dirname [info script]] eco_common.tcl]
+read_db $::env(ECO_OUTPUT)/5_eco_placed.odb
+read_guides $::env(ECO_OUTPUT)/eco.guide
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+source [file join $flow_dir fastroute.tcl]
+
+
+# Route, with antenna repair as in the flow
+set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3} {incr round} {
+  if {![check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log]} {
+    break
+  }
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+# Fill again: decap where it fits, plain filler in the rest, then the metal fill
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+source [file join $flow_dir supplies.tcl]
+global_connect
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+density_fill -rules $::env(FILL_CONFIG)
+
+write_db $::env(ECO_OUTPUT)/6_1_fill.odb
+file copy -force [file rootname $::env(ECO_INPUT)].sdc $::env(ECO_OUTPUT)/6_1_fill.sdc
+close $summary
