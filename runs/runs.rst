@@ -86,3 +86,13 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 0
      - 31,515
      - 520,952
+   * - top_route_7
+     - utx_top
+     - sign-off after one ECO round, SIGNOFF FAIL
+     - +0.241
+     - 0
+     - -0.005
+     - 0
+     - 0
+     - see top_route_7.rst
+     - 413,900
