@@ -4,7 +4,8 @@ SHELL := /bin/bash
 PROJECT := $(abspath .)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-THREADS ?= 8
+# Layout runs repeat exactly only at one thread count: the release is built with 12.
+THREADS ?= 12
 
 # Keep make's own flags away from the make that signoff runs for the simulators
 SIGNOFF = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
@@ -30,7 +31,7 @@ CORNERS_ONE_BY_ONE = fast typ slow
 
 .PHONY: all ci ci-function ci-flow tables cases model-test bench bench-chan \
 	chan-place chan-early-views early-chan top-synth early-top \
-	chan views top-base top-eco top-eco-fix top-eco2 top-eco2-fix top-eco3 top-eco3-fix top-eco4 top-eco4-fix top-eco5 top-eco5-fix top-eco6 top-eco6-fix top signoff signoff-chan signoff-top bench-extra own-checks own-checks-faults clean
+	chan views top-base top-eco top-eco-fix top-eco2 top-eco2-fix top-eco3 top-eco3-fix top-eco4 top-eco4-fix top-eco5 top-eco5-fix top-eco6 top-eco6-fix top signoff signoff-chan signoff-top release release-chan release-top bench-extra own-checks own-checks-faults clean
 
 all: views top
 
@@ -89,10 +90,15 @@ ci:
 chan:
 	$(ORFS_CHAN)
 
+# The views are written into a folder of their own and copied over only where their content changed,
+# so that the top's flow, which reads them, is not made again on equal views.
 views: chan
+	rm -rf $(CHAN_VIEWS).new
 	for corner in $(CORNERS_ONE_BY_ONE); do \
-		VIEW_CORNER=$$corner WORK_HOME=$(PROJECT)/build/utx_chan openroad -exit -no_init -threads $(THREADS) flow/utx_chan/views.tcl || exit 1; \
+		VIEW_CORNER=$$corner WORK_HOME=$(PROJECT)/build/utx_chan VIEWS_OUTPUT=$(PROJECT)/$(CHAN_VIEWS).new \
+			openroad -exit -no_init -threads $(THREADS) flow/utx_chan/views.tcl || exit 1; \
 	done
+	bash flow/copy_changed.sh $(CHAN_VIEWS).new $(CHAN_VIEWS)
 
 # Top to GDS with the partition's views, then one ECO round on the extracted routed database
 # The ECO variant takes the flow's report and GDS steps from the repaired database.
@@ -114,19 +120,24 @@ top-eco:
 	env $(ECO_SETTINGS) bash flow/utx_top/eco.sh
 	$(ORFS_TOP_ECO) do-6_report do-gds
 
+# Each ECO round with its fix stage runs unless it already ran on the same input database, scripts,
+# settings and partition views (flow/keyed_stage.sh), so that an interrupted build goes on from the
+# first round that has not finished.
+ECO_ROUND_INPUTS = Makefile $(wildcard flow/utx_top/*.tcl flow/utx_top/*.sh flow/utx_top/*.py) \
+	constraints/utx_top.sdc $(wildcard $(CHAN_VIEWS)/*.lib) $(CHAN_VIEWS)/utx_chan.lef
+# $(1): the round's target, $(2): the database it starts from
+define eco_round
+	bash flow/keyed_stage.sh build/utx_top/keys/$(1).key $(2) $(ECO_ROUND_INPUTS) -- \
+		$(MAKE) -j1 $(1) $(1)-fix THREADS=$(THREADS)
+endef
+
 top: top-base
-	$(MAKE) top-eco THREADS=$(THREADS)
-	$(MAKE) top-eco-fix THREADS=$(THREADS)
-	$(MAKE) top-eco2 THREADS=$(THREADS)
-	$(MAKE) top-eco2-fix THREADS=$(THREADS)
-	$(MAKE) top-eco3 THREADS=$(THREADS)
-	$(MAKE) top-eco3-fix THREADS=$(THREADS)
-	$(MAKE) top-eco4 THREADS=$(THREADS)
-	$(MAKE) top-eco4-fix THREADS=$(THREADS)
-	$(MAKE) top-eco5 THREADS=$(THREADS)
-	$(MAKE) top-eco5-fix THREADS=$(THREADS)
-	$(MAKE) top-eco6 THREADS=$(THREADS)
-	$(MAKE) top-eco6-fix THREADS=$(THREADS)
+	$(call eco_round,top-eco,$(TOP_RESULTS)/6_final.odb)
+	$(call eco_round,top-eco2,$(TOP_ECO_RESULTS)/6_final.odb)
+	$(call eco_round,top-eco3,$(TOP_ECO2_RESULTS)/6_final.odb)
+	$(call eco_round,top-eco4,$(TOP_ECO3_RESULTS)/6_final.odb)
+	$(call eco_round,top-eco5,$(TOP_ECO4_RESULTS)/6_final.odb)
+	$(call eco_round,top-eco6,$(TOP_ECO5_RESULTS)/6_final.odb)
 
 # Scripted fix stage on an ECO round's result, first run on top_route_9 (flow/utx_top/eco_fix.tcl):
 # routes nets left without a wire, takes out overlapping filler and runs the antenna rounds, in
@@ -213,15 +224,31 @@ top-eco6:
 top-eco6-fix:
 	$(call eco_fix,$(TOP_ECO6_RESULTS),eco6)
 
-# Sign-off of every level from a clean checkout
+# Sign-off of every level from a clean checkout. The partition's sign-off runs beside the top's
+# flow, with fewer jobs.
+SIGNOFF_CHAN_JOBS ?= 3
+
 signoff-chan: chan
-	$(SIGNOFF) run signoff/utx_chan.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/utx_chan.toml -j $(SIGNOFF_CHAN_JOBS)
 
 signoff-top: top signoff-chan
 	$(SIGNOFF) run signoff/utx_top.toml -j $(THREADS)
 
-signoff: signoff-chan signoff-top
+signoff:
+	$(MAKE) -j2 top signoff-chan THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/utx_top.toml -j $(THREADS)
 	$(MAKE) own-checks
+
+# Release: sign-off of every level from a clean checkout, the release bars of each level, and the
+# hand-off views. The release bars and the hand-off views run side by side.
+release: signoff
+	$(MAKE) -j3 release-chan release-top handoff THREADS=$(THREADS)
+
+release-chan:
+	$(SIGNOFF) run signoff/utx_chan.toml --release -j 4 --out build/signoff/utx_chan.release
+
+release-top:
+	$(SIGNOFF) run signoff/utx_top.toml --release -j 4 --out build/signoff/utx_top.release
 
 # Testbenches outside sign-off's bench: the DAC FIFO alone, and the top bench with the
 # latency checks bound in

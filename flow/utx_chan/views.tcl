@@ -9,6 +9,9 @@ if {[info exists ::env(WORK_HOME)]} {
 }
 set results $build/results/ihp-sg13g2/utx_chan/base
 set views $build/views
+if {[info exists ::env(VIEWS_OUTPUT)]} {
+  set views $::env(VIEWS_OUTPUT)
+}
 set flow_home /opt/orfs/flow
 if {[info exists ::env(FLOW_HOME)]} {
   set flow_home $::env(FLOW_HOME)

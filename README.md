@@ -42,8 +42,9 @@ The project needs these tools on the path: `signoff` (the sign-off command insta
 | `make handoff` | Builds the hand-off views from the final databases into `build/handoff` (see `doc/handoff_views.rst`) |
 | `make bench-extra` | Runs the DAC FIFO testbench and the bench with the latency checks bound in |
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off and the project's own checks |
+| `make release` | `make signoff`, then `signoff run --release` for each level and `make handoff` |
 
-`build/` holds every result and is not committed.
+`build/` holds every result and is not committed. Layout runs repeat exactly only at one thread count, and `THREADS` defaults to the release's 12. Each ECO round of `make top` is skipped when it already ran on the same input database, scripts, settings and partition views (`flow/keyed_stage.sh`), and the partition's views are copied into `build/utx_chan/views` only where their content changed (`flow/copy_changed.sh`), so that an interrupted `make signoff` goes on from the first stage that had not finished.
 
 ## Layout of the repository
 
