@@ -183,6 +183,8 @@ Test
 
 Full scan: scan flops are swapped in after the floorplan and stitched by location after global placement, two chains a partition on ``core_clk`` and three at the top (two on ``core_clk``, one on ``dac_clk``), 11 chains at the top ports. Each chain stays on one clock, and no chain ends on a synchronizer's first stage. Clock gates are inferred in synthesis on ``sg13g2_slgcp_1``, whose test enable takes ``test_mode``. The memory BIST runs March C- over the 16 SRAMs when ``bist_mode`` rises.
 
+The bench aligns each DAC window within three samples of its nominal latency, because the FIFO's read side starts at a phase of the two clocks that varies with the resets (offsets of -1 to 3 samples in the top's sign-off bench). A sample path that carries every sample one place late, its strobe on time, therefore reads as a shifted window, and no check caught a channel whose ``smp_data`` lagged its ``smp_valid`` by one cycle. The build with the latency checks bound in (``tb/run_latency_checks.sh``, in ``make bench-extra``) now also reads the summer's output register in the cycle in which it holds global sample n, 23 core cycles after phase n mod 10 of its tick, and compares every window sample with the sum recorded under its own number, with no slack. Fault ``sample_data_lags_valid`` (``utx_chan``) plants that lag, and eight of the twelve runs then fail.
+
 Mutants
 -------
 

@@ -118,3 +118,11 @@ name = "output_stage_with_valid"
 patch = "signoff/faults/output_stage_with_valid.patch"
 command = "bash tb/run_latency_checks.sh build/latency_checks"
 says = "tb_sample 9 cycles earlier"
+
+# a data stage without its valid shifts every sample by one place, which the DAC windows' crossing slack hides;
+# the latency-checks build compares each summed sample at its exact global sample number
+[[fault]]
+name = "sample_data_lags_valid"
+patch = "signoff/faults/sample_data_lags_valid.patch"
+command = "bash tb/run_latency_checks.sh build/latency_checks"
+says = "summed sample at global sample"

@@ -14,7 +14,7 @@ mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("des
 echo "latency checks: building in $out"
 verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --Mdir $out/obj --prefix Vbench \
-  --top-module utx_tb -o bench -Irtl -Itb \
+  --top-module utx_tb -o bench -Irtl -Itb +define+UTX_LATENCY_CHECKS \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v scripts/checks/cell_models.v $files tb/utx_latency_checks.sv > $out/build.log 2>&1 \

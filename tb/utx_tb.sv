@@ -739,6 +739,55 @@ module utx_tb;
     end
   endtask
 
+`ifdef UTX_LATENCY_CHECKS
+  // Exact sample positions, only in the build with the latency checks bound into the RTL (tb/run_latency_checks.sh).
+  // The DAC windows allow for the slack of the clock crossing, so a sample path that carries each sample one place
+  // late reads as a shifted window. Here the summer's output register is read at the cycle in which it holds global
+  // sample n, WRITE_DELAY - 1 core cycles after phase n mod 10 of its tick, and each window sample is compared with
+  // the sum recorded under its own global sample number, with no slack.
+  localparam int SUM_DELAY = WRITE_DELAY - 1;
+  longint number_history [$];
+  logic [11:0] summed [longint];
+
+  always @(negedge clk) begin
+    longint number;
+    if (rst_n !== 1'b1) begin
+      summed.delete();
+    end
+    number_history.push_back(live && phase < 10 ? sample_number(ts, phase) : -1);
+    if (number_history.size() > SUM_DELAY) begin
+      number = number_history.pop_front();
+      if (number >= 0 && dut.u_sample_path.sum_valid === 1'b1) begin
+        summed[number] = dut.u_sample_path.sum_data;
+      end
+    end
+  end
+
+  task automatic compare_summed(input string label, input longint first, input int count);
+    int compared;
+    int wrong;
+    compared = 0;
+    wrong = 0;
+    for (int i = 0; i < count; i++) begin
+      if (summed.exists(first + i)) begin
+        compared++;
+        if (summed[first + i] !== expected[i]) begin
+          wrong++;
+          if (wrong <= 8) begin
+            fail($sformatf("%s: summed sample at global sample %0d is %0d, expected %0d", label, first + i,
+                           $signed(summed[first + i]), $signed(expected[i])));
+          end
+        end
+      end
+    end
+    if (compared == 0) begin
+      fail($sformatf("%s: no summed sample of the window's %0d was recorded", label, count));
+    end
+    say($sformatf("%s: %0d of %0d samples compared at their exact global sample number in the summer, %0d wrong",
+                  label, compared, count, wrong));
+  endtask
+`endif
+
   // Compare the window with expected[0..count-1], aligned by the first non-zero sample within ALIGN_SLACK samples
   // of where the latency puts it. The anchor is the window's first sample.
   task automatic check_window(input string label, input longint first, input int count, output int mismatches,
@@ -762,6 +811,9 @@ module utx_tb;
     if (!ok) begin
       return;
     end
+`ifdef UTX_LATENCY_CHECKS
+    compare_summed(label, first, count);
+`endif
 
     first_nonzero = -1;
     for (int i = 0; i < count; i++) begin
