@@ -58,7 +58,7 @@ Round 3's sign-off and flat checks
    fail hold/func/fast_1p32V_m40C: -0.018195 ns, u_regs.ts_load_value[16]$_DFFE_PP_/Q to
         u_scheduler.select_grid_ticks[15]$_DFF_P_/SCD; 1 of 7868 endpoints (also shift and bist)
 
-The ECO's own reading of its routed layout, before the fix stage, was +0.085 ns at fast in func mode. Sign-off read the layout after the fix stage, whose detailed route mended 154 violations around the resized flip-flop while it routed that cell's six nets; the flip-flop is on another clock leaf (``clknet_3_7_0__07579_``) than either register of the path. Whether the fix stage's route or a difference between the ECO's reading and sign-off's moved the path by 0.1 ns was not read. The flat checks on the same parasitics (``build/checks_eco3``) agreed: flat timing setup +0.158 ns, hold -0.018 ns at the same endpoint; flat clock tree insertion 4.316 ns, skew 0.587 ns, and 4 pins over 150 ps at the typical corner, the four far repeaters of ``clknet_2_2_0_clock_top_net`` (195, 189, 182 and 155 ps), whose driver's net still reached about 500 um west.
+The ECO's own reading of its routed layout, before the fix stage, was +0.085 ns at fast in func mode. Sign-off read the layout after the fix stage, whose detailed route mended 154 violations around the resized flip-flop while it routed that cell's six nets; the flip-flop is on another clock leaf (``clknet_3_7_0__07579_``) than either register of the path. Whether the fix stage's route or a difference between the ECO's reading and sign-off's moved the path by 0.1 ns was not read at the time. Round 4's reading answers it: the launching flip-flop is clocked through a clock gate on ``axil_clk`` (``_15512_``, ``sg13g2_slgcp_1``, clock pin on ``clknet_1_1_0_axil_clk`` in round 3's ``6_final.v``) and the capturing one by ``core_clk``, so the path is one of the hold paths between the two clocks that the ECO's hold session took as false from the SDC's flow mode. The ECO's +0.085 ns did not include it. The flat checks on the same parasitics (``build/checks_eco3``) agreed: flat timing setup +0.158 ns, hold -0.018 ns at the same endpoint; flat clock tree insertion 4.316 ns, skew 0.587 ns, and 4 pins over 150 ps at the typical corner, the four far repeaters of ``clknet_2_2_0_clock_top_net`` (195, 189, 182 and 155 ps), whose driver's net still reached about 500 um west.
 
 Round 4 (variant ``eco4``, ``make top-eco4``): wide wires and hold
 ------------------------------------------------------------------
@@ -148,7 +148,7 @@ The flat hold margin, +0.013 ns, is inside a partition (an SRAM's bit-mask input
 Weaknesses that remain
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The ECO's fix stage reroutes the nets of a cell that it resizes, and its detailed route mends violations around it; in round 3 that went with a hold change of about 0.1 ns on a path that the stage did not touch, and the next round's figures were the first to show it.
+- The ECO's fix stage reroutes the nets of a cell that it resizes, and its detailed route mends violations around it (154 in round 3) on nets that it did not mean to touch. The round's own figures are read before the fix stage, so what that route changes is seen first by the next round or by sign-off. The hold miss that round 3's sign-off found was not such a change: it lay on a path between ``axil_clk`` and ``core_clk``, which the ECO's hold session did not time until round 5.
 - The ECO's "func mode" figures source the func mode on top of the flow mode, so any other exception of the flow mode stays in them; sign-off's and the flat check's figures are the ones that count.
 - Six rounds where one was planned: each round repairs what the one before left, and a clean rebuild runs all six.
 
