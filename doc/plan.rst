@@ -176,7 +176,7 @@ The top's registers are balanced to the partitions' registers, whose arrival is 
 
 A leaf net with a load more than 150 um from its driver puts every load behind a buffer of its group, the near loads too, so that all loads of the net keep one depth; a group holds the loads within 75 um of its first load, and its buffer stands at the group's centre. top_route_8 split only the far loads, after the last round, and left the loads that stayed on the leaf early: its spare flip-flops arrived at 3.171 ns, 0.38 ns before any other register, and made the flat skew 0.942 ns. Splits now run before the balance, so the balance sees their delay. A clock net with a register or SRAM clock pin over 150 ps of slew at the slow corner on global-route parasitics is split the same way once, before the balance; in the round, such nets' buffer drivers are only sized up. A clock gate that drives registers directly gets a buffer beside it, since the gate cell has one size. Splitting nets in front of buffers as well, in every round, made the same branches later each round in a trial of run 9 (the top's latest registers at 4.50, 4.66 and 4.81 ns over three rounds). The clock slew limit is 150 ps at the typical corner; a leaf buffer 490 um from its registers gave 297 ps in top run 7.
 
-The flow holds only the registers' and SRAMs' clock pins to the limit, not the inputs of the tree's own buffers, and on top_route_9 the flat check found 25 such inputs over 150 ps at typical, at the far end of nets up to 1,080 um long from a 16x buffer. The ECO's clock step (``flow/utx_top/eco_clock.tcl``, from round 3 on) takes every clock net with a load over 0.18 ns at the slow corner, which keeps it under 0.141 ns at typical on that layout: a driver below 16x gets the next size; a 16x driver gets a 16x repeater halfway to each far group of loads, and the first pad of each balancing chain behind a repeater comes out, so that the branch keeps its stage count; a gate or a port gets its buffer loads moved beside it; a net whose loads over the limit are already repeaters gets wide wires (three times the width, twice the spacing on Metal2 to Metal5). The hold and setup repair of the same round then read the new tree.
+The flow holds only the registers' and SRAMs' clock pins to the limit, not the inputs of the tree's own buffers, and on top_route_9 the flat check found 25 such inputs over 150 ps at typical, at the far end of nets up to 1,080 um long from a 16x buffer. The ECO's clock step (``flow/utx_top/eco_clock.tcl``, from round 3 on) takes every clock net with a load over 0.18 ns at the slow corner, which keeps it under 0.141 ns at typical on that layout: a driver below 16x gets the next size; a 16x driver gets a 16x repeater halfway to each far group of loads (a halfway point inside a macro, or within 12 um of one, moves to the macro's edge on the side of the loads, so that the repeater's output does not cross the macro), and the first pad of each balancing chain behind a repeater comes out, so that the branch keeps its stage count; a gate or a port gets its buffer loads moved beside it; a net whose loads over the limit are already repeaters gets wide wires (three times the width, twice the spacing on Metal2 to Metal5). The hold and setup repair of the same round then read the new tree.
 
 Test
 ----

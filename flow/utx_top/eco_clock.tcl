@@ -26,6 +26,50 @@ proc eco_clock_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A repeater's site, halfway between its driver and its loads, kept clear of the macros
+# In the first clean rebuild's third round, the halfway point of a repeater for one load north of
+# u_queue1's SRAM fell inside the SRAM, and placement put the repeater south of it, so that its
+# output crossed the SRAM on TopMetal1 beside a scan-enable net and the route ended with four shorts.
+# A point inside a macro (with MARGIN around it) moves to the macro's edge on the side of the loads,
+# so that the repeater's output stays on the loads' side, and its input takes the path that the net
+# took before. Returns the point in database units.
+proc eco_clock_site {block x y cx cy} {
+  set margin [expr {12 * [$block getDbUnitsPerMicron]}]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set inside 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x1 [expr {[$box xMin] - $margin}]
+      set y1 [expr {[$box yMin] - $margin}]
+      set x2 [expr {[$box xMax] + $margin}]
+      set y2 [expr {[$box yMax] + $margin}]
+      if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} {
+        continue
+      }
+      set sides {}
+      if {$cy >= $y2} { lappend sides [list [expr {$y2 - $y}] $x $y2] }
+      if {$cy <= $y1} { lappend sides [list [expr {$y - $y1}] $x $y1] }
+      if {$cx >= $x2} { lappend sides [list [expr {$x2 - $x}] $x2 $y] }
+      if {$cx <= $x1} { lappend sides [list [expr {$x - $x1}] $x1 $y] }
+      if {![llength $sides]} {
+        set sides [list [list [expr {$y2 - $y}] $x $y2] [list [expr {$y - $y1}] $x $y1] \
+          [list [expr {$x2 - $x}] $x2 $y] [list [expr {$x - $x1}] $x1 $y]]
+      }
+      lassign [lindex [lsort -real -index 0 $sides] 0] shift x y
+      note "  repeater site moved [format %.1f [expr {$shift / double([$block getDbUnitsPerMicron])}]] um out of [$inst getName]"
+      set inside 1
+      break
+    }
+    if {!$inside} {
+      break
+    }
+  }
+  return [list $x $y]
+}
+
 # Clock nets with a load pin over the limit, and those pins
 proc eco_clock_slow_nets {block limit} {
   sta::worst_slack_cmd max
@@ -183,8 +227,9 @@ proc eco_clock_slew {block limit reach cell} {
       $net setNonDefaultRule NULL
       set net_held [$net isDoNotTouch]
       $net setDoNotTouch 0
+      lassign [eco_clock_site $block [expr {($x0 + $cx) / 2.0}] [expr {($y0 + $cy) / 2.0}] $cx $cy] px py
       set made [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $over {eco_clock_pin $iterm}] \
-        -location [list [expr {($x0 + $cx) / 2.0 / $um}] [expr {($y0 + $cy) / 2.0 / $um}]] \
+        -location [list [expr {$px / $um}] [expr {$py / $um}]] \
         -buffer_name clock_trunk_slew_$::eco_clock_repeaters -net_name clock_trunk_slew_${::eco_clock_repeaters}_net]
       incr ::eco_clock_repeaters
       $net setDoNotTouch $net_held
@@ -280,8 +325,9 @@ proc eco_clock_slew {block limit reach cell} {
         set name clock_slew_$::eco_clock_repeaters
       }
       incr ::eco_clock_repeaters
+      lassign [eco_clock_site $block [expr {($x0 + $cx) / 2.0}] [expr {($y0 + $cy) / 2.0}] $cx $cy] px py
       set made [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $pins {eco_clock_pin $iterm}] \
-        -location [list [expr {($x0 + $cx) / 2.0 / $um}] [expr {($y0 + $cy) / 2.0 / $um}]] \
+        -location [list [expr {$px / $um}] [expr {$py / $um}]] \
         -buffer_name $name -net_name ${name}_net]
       # The new instance may carry another name than the one asked for
       set repeater [sta::sta_to_db_inst $made]
