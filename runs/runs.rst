@@ -146,3 +146,13 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 0
      - see top_route_9_eco.rst
      - 426,219
+   * - release rebuild 1
+     - both
+     - clean rebuild at 8f5f184: partition and top base equal chan_route_8 and top_route_9; stopped in ECO round 3 on four route shorts (release_rebuild.rst)
+     - +0.023 (round 1, ECO's view)
+     - 0
+     - +0.075 (round 1, ECO's view)
+     - 0
+     - 4 (round 3's route)
+     - see release_rebuild.rst
+     -

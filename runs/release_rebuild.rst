@@ -1,0 +1,21 @@
+Clean rebuilds for release 1.0
+==============================
+
+Release 1.0 is made by ``make release THREADS=12`` in a fresh clone of the release commit with an empty build folder: ``make signoff`` (the partition, its views, the top and its six ECO rounds, the sign-off of both levels and the project's own checks), then ``signoff run --release`` for each level and ``make handoff``. This record keeps each attempt and what it decided.
+
+Rebuild 1, commit 8f5f184 (stopped in ECO round 3)
+--------------------------------------------------
+
+Started 11:46 UTC in a fresh clone with an empty build folder.
+
+- Partition: the flow took 32 minutes to GDS. Its stage databases from detailed routing on equal chan_route_8's (the ``5_2_route`` and ``6_1_fill`` hashes of the flow's log), although chan_route_8 ran on 6 threads. The views were written one corner a session. ``signoff run signoff/utx_chan.toml -j 3``, beside the top's flow, took 101 minutes: SIGNOFF PASS, 30 checks, faults 8 of 8 (the new ``sample_data_lags_valid`` among them), record 19 of 19 within 2% of ``runs/signoff.csv``. Its lock check had no locked limits beside that clone to compare with, and was not applicable. A ``--release`` run of the partition in the same clone, with the locked limits beside it, passed lock and every check it reached before it was stopped during faults, when the commit was replaced.
+- Top base: 67 minutes to GDS (detailed routing 46 minutes on 12 threads). Every stage database equals top_route_9's (``6_final.odb`` byte for byte), although top_route_9 was routed on 8 threads.
+- ECO round 1 (31 minutes with its fix stage, report and GDS) and round 2 (20 minutes) ran with the scripts of this commit, which differ from those that made top_route_9's rounds, so their layouts differ from top_route_9_eco and eco2. Round 1 rerouted 957 nets (663 in top_route_9's round 1) and read setup +0.023 ns at slow and hold +0.075 ns at fast after the ECO; its route needed two antenna rounds and ended clean. Round 2 read, in the flow mode, setup -0.980 ns after its route on paths from ``test_mode`` to three clock gates' ``SCE`` pins (+0.31 ns before the round); ``func`` read +0.192 ns. Sign-off holds ``test_mode`` constant in every mode and does not time these paths. Round 3's setup repair brought the flow mode back to +0.192 ns.
+- ECO round 3: its clock step added 24 repeaters. The route ran 64 iterations to one violation, an antenna round for two nets, and a second route that ended with four: shorts on TopMetal1 between a scan-enable net (``net9976``, from ``place9980``, with loads on both sides of ``u_queue1``'s SRAM) and the new ``clock_slew_9_net12922``, and between ``net9976`` and the SRAM's ``macro_dout[6]``, and shorts on Metal5 between ``macro_dout[6]`` and the supply stripes, all at x = 1182 to 1229 um, y = 355 to 408 um, over the SRAM next to its pins. The repeater ``clock_slew_912926`` drives one load north of the SRAM (x 1082 to 1785 um, y 270 to 407 um); its halfway point lay inside the SRAM, placement put it south of the SRAM at y = 242 um, and its output crossed the SRAM on TopMetal1 at the place where the scan-enable net crosses.
+
+The build was stopped there. ``flow/utx_top/eco_clock.tcl`` now moves a repeater's halfway point that lies inside a macro, or within 12 um of one, to the macro's edge on the side of the repeater's loads (commit c19a5da), so that the output stays on the loads' side and the input takes the path that the net took before. Run on round 3's input, the clock step moved 13 of its 24 repeater sites, by 40 to 150 um, all out of the four queue SRAMs.
+
+Rebuild 2, commit c19a5da
+-------------------------
+
+Started 15:33 UTC in a fresh clone with an empty build folder, with the same command. A trial of round 3 with the new clock step, on rebuild 1's round 2 layout and on 4 threads, runs beside it to show whether the route ends clean before rebuild 2 reaches that round; it is not part of the release.
