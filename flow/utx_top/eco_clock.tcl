@@ -49,11 +49,14 @@ proc eco_clock_site {block x y cx cy} {
       if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} {
         continue
       }
+      # The loads' side is judged against the macro's own edges: a load in the margin beside the
+      # SRAM's pins still lies on that side (rebuild 2's trial of round 3 chose the far side for a
+      # load 9 um north of the SRAM)
       set sides {}
-      if {$cy >= $y2} { lappend sides [list [expr {$y2 - $y}] $x $y2] }
-      if {$cy <= $y1} { lappend sides [list [expr {$y - $y1}] $x $y1] }
-      if {$cx >= $x2} { lappend sides [list [expr {$x2 - $x}] $x2 $y] }
-      if {$cx <= $x1} { lappend sides [list [expr {$x - $x1}] $x1 $y] }
+      if {$cy >= [$box yMax]} { lappend sides [list [expr {$y2 - $y}] $x $y2] }
+      if {$cy <= [$box yMin]} { lappend sides [list [expr {$y - $y1}] $x $y1] }
+      if {$cx >= [$box xMax]} { lappend sides [list [expr {$x2 - $x}] $x2 $y] }
+      if {$cx <= [$box xMin]} { lappend sides [list [expr {$x - $x1}] $x1 $y] }
       if {![llength $sides]} {
         set sides [list [list [expr {$y2 - $y}] $x $y2] [list [expr {$y - $y1}] $x $y1] \
           [list [expr {$x2 - $x}] $x2 $y] [list [expr {$x - $x1}] $x1 $y]]
