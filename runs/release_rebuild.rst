@@ -15,7 +15,12 @@ Started 11:46 UTC in a fresh clone with an empty build folder.
 
 The build was stopped there. ``flow/utx_top/eco_clock.tcl`` now moves a repeater's halfway point that lies inside a macro, or within 12 um of one, to the macro's edge on the side of the repeater's loads (commit c19a5da), so that the output stays on the loads' side and the input takes the path that the net took before. Run on round 3's input, the clock step moved 13 of its 24 repeater sites, by 40 to 150 um, all out of the four queue SRAMs.
 
-Rebuild 2, commit c19a5da
+Rebuild 2, commit c19a5da (stopped in the top's base flow)
+----------------------------------------------------------
+
+Started 15:33 UTC in a fresh clone with an empty build folder, with the same command. Its partition again equalled chan_route_8 (flow 31 minutes), and its top reached global routing with top_route_9's stage databases. A trial of round 3 with the new clock step ran beside it, on rebuild 1's round 2 layout, on 4 threads (a trial, not part of the release). Its first route ended at 16:26 with the same short between ``net9976`` and ``clock_slew_9_net12922`` on TopMetal1. The repeater still stood south of the SRAM at y = 241.92 um. Its one load, ``clock_pad_40311010`` at y = 415.8 um, lies 9 um north of the SRAM's top edge (406.61 um), inside the 12 um margin. No side of the margin box held the load, so the step took the nearest edge, the south one. The side is now judged against the macro's own edges (commit 5b04094). On the same input, the repeater then stands at (1161.7, 418.0) um beside its load, and 13 of the 24 sites still move. Rebuild 2 was stopped, since its ECO rounds would run the replaced step.
+
+Rebuild 3, commit 5b04094
 -------------------------
 
-Started 15:33 UTC in a fresh clone with an empty build folder, with the same command. A trial of round 3 with the new clock step, on rebuild 1's round 2 layout and on 4 threads, runs beside it to show whether the route ends clean before rebuild 2 reaches that round; it is not part of the release.
+Started 16:40 UTC in a fresh clone with an empty build folder, with the same command. A second trial of round 3 with this commit's clock step runs beside it on rebuild 1's round 2 layout, on 4 threads.
