@@ -23,4 +23,14 @@ Started 15:33 UTC in a fresh clone with an empty build folder, with the same com
 Rebuild 3, commit 5b04094
 -------------------------
 
-Started 16:40 UTC in a fresh clone with an empty build folder, with the same command. A second trial of round 3 with this commit's clock step runs beside it on rebuild 1's round 2 layout, on 4 threads.
+Started 16:40 UTC in a fresh clone with an empty build folder, with the same command. A second trial of round 3 with this commit's clock step ran beside it on rebuild 1's round 2 layout, on 4 threads (``make top-eco3 top-eco3-fix THREADS=4``, not part of the release). Its route converged to no violation and needed no antenna round, and its fix stage found nothing to mend. From its ``eco.rpt``:
+
+.. code-block:: text
+
+   clock slew: 24 repeaters, 20 pads taken out behind them, 3 drivers sized up, 5 buffers moved, 0 nets on wide wires
+   nets to route again: 237
+   after the ECO, extracted, slow corner: setup 0.142 ns, hold 0.289 ns, 0 slew and 0 capacitance misses
+   after the ECO, extracted, slow corner, func mode: setup 0.239 ns, hold 0.289 ns, 0 slew and 0 capacitance misses
+   after the ECO, extracted, fast corner: setup 2.364 ns, hold 0.070 ns, 0 slew and 0 capacitance misses
+
+A route on 4 threads differs from one on 12, so the trial shows that the cause is gone, not what rebuild 3's round 3 will read. Rebuild 3 was stopped at 17:20 UTC, at the end of the session: the partition had its GDS and views (again equal to chan_route_8), the top's base flow had finished its clock tree (``4_cts``, equal to top_route_9's) and was in global routing, and the partition's sign-off had started. The build goes on from its last finished stage: each flow stage is remade only when its inputs are newer, each ECO round only when its key changes (``flow/keyed_stage.sh``), and the partition's views are copied only when their content changes.
