@@ -12,7 +12,7 @@ Both levels pass sign-off on the current build. The partition `utx_chan` is sign
 | Core clock, top | as above | setup +0.163 ns (slow), hold +0.041 ns (fast), every mode and corner | top_route_9_eco6, sign-off |
 | Throughput | one chip every 26 cycles, 10 samples every 13 cycles | 26.0 and 13.0 (worst channel, sustained run) | testbench `+test=workload` |
 | Testbench | self-checking, bit-exact against the reference model | 12 of 12 runs pass; coverage 99.2% lines, 98.8% branches; mutants 27 of 30 and 20 of 20 at the top, 28 of 30 and 16 of 20 in the partition | `make bench`, chan_route_8 |
-| Planted faults | every hazard of the design review caught | 13 of 13 at the top, 7 of 7 in the partition | top_route_9_eco6 and chan_route_8 sign-off |
+| Planted faults | every hazard of the design review caught | 13 of 13 at the top, 7 of 7 in the partition; 8 of 8 in the partition with the later fault `sample_data_lags_valid` | top_route_9_eco6 and chan_route_8 sign-off; release rebuild 1's partition sign-off (equal layout) |
 | Partition utilization | 52% | 52.7% of the core less SRAMs and hard halos, fill and decap aside (`scripts/check_floorplan.py --utilization`) | chan_route_8 |
 | Die | at most 1,280,000 um2 (partition) and 7,320,000 um2 (top), 1.5:1 and 2:1 | partition 922.56 x 1383.48 um (1,276,343 um2), top 3820.32 x 1910.16 um (7,297,322 um2); both goals pass in sign-off | chan_route_8, top_route_9_eco6 |
 | Partition clock | tree within 1.8 ns | latency 1.46 ns, skew 0.34 ns, clock slew 52 ps | chan_route_8, sign-off |
