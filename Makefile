@@ -140,17 +140,23 @@ top: top-base
 	$(call eco_round,top-eco6,$(TOP_ECO5_RESULTS)/6_final.odb)
 
 # Scripted fix stage on an ECO round's result, first run on top_route_9 (flow/utx_top/eco_fix.tcl):
-# routes nets left without a wire, takes out overlapping filler and runs the antenna rounds, in
-# place in the round's variant. On a clean round it finds nothing to mend.
+# routes nets left without a wire or in two or more pieces (flow/utx_top/route_opens.py lists those),
+# takes out overlapping filler and runs the antenna rounds, in place in the round's variant, and stops
+# when a net is still in pieces after it. On a clean round it finds nothing to mend.
 # $(1): the variant's results folder, $(2): the variant
 define eco_fix
 	$(PYTHON) flow/utx_top/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(1)/fill_top.json
 	mkdir -p $(TOP_REPORTS)/$(2)
+	set -o pipefail; OPENS_DB=$(PROJECT)/$(1)/6_1_fill.odb OPENS_LIST=$(PROJECT)/$(TOP_REPORTS)/$(2)/opens_before_fix.txt \
+		openroad -python -exit -no_init -no_splash flow/utx_top/route_opens.py 2>&1 | tee $(TOP_REPORTS)/$(2)/opens_before_fix.log
 	set -o pipefail; env $(ECO_SETTINGS) ECO_FIX_INPUT=$(PROJECT)/$(1)/6_1_fill.odb ECO_FIX_OUTPUT=$(PROJECT)/$(1) \
 		ECO_OUTPUT=$(PROJECT)/$(1) ECO_REPORTS=$(PROJECT)/$(TOP_REPORTS)/$(2) \
 		ECO_FIX_PARASITICS=$(PROJECT)/$(TOP_REPORTS)/$(2)/after \
+		ECO_FIX_OPENS=$(PROJECT)/$(TOP_REPORTS)/$(2)/opens_before_fix.txt \
 		FILL_CONFIG=$(PROJECT)/$(1)/fill_top.json ECO_CORNERS=slow \
 		openroad -exit -no_init -threads $(THREADS) flow/utx_top/eco_fix.tcl 2>&1 | tee $(TOP_REPORTS)/$(2)/eco_fix.log
+	set -o pipefail; OPENS_DB=$(PROJECT)/$(1)/6_1_fill.odb OPENS_LIST=$(PROJECT)/$(TOP_REPORTS)/$(2)/opens_after_fix.txt OPENS_FAIL=1 \
+		openroad -python -exit -no_init -no_splash flow/utx_top/route_opens.py 2>&1 | tee $(TOP_REPORTS)/$(2)/opens_after_fix.log
 	$(ORFS_TOP_VARIANT)=$(2) do-6_report do-gds
 endef
 

@@ -105,6 +105,29 @@ if {[info exists ::env(ECO_FIX_PARASITICS)] && $::env(ECO_FIX_PARASITICS) ne ""}
   }
 }
 
+# Nets that the round's route left in two or more pieces (route_opens.py lists them in ECO_FIX_OPENS)
+# lose their wires here, so that the route below takes them whole. Release rebuild 3's sixth round
+# left one clock net so, with no violation reported by the router.
+set pieces 0
+if {[info exists ::env(ECO_FIX_OPENS)] && $::env(ECO_FIX_OPENS) ne ""} {
+  set file [open $::env(ECO_FIX_OPENS)]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_fix.tcl: net $name of $::env(ECO_FIX_OPENS) is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr pieces
+  }
+  close $file
+}
+note "fix: nets in two or more pieces, wires taken out: $pieces"
+
 # Nets with two or more pins and no wire
 set open {}
 foreach net [$block getNets] {
