@@ -34,3 +34,32 @@ Started 16:40 UTC in a fresh clone with an empty build folder, with the same com
    after the ECO, extracted, fast corner: setup 2.364 ns, hold 0.070 ns, 0 slew and 0 capacitance misses
 
 A route on 4 threads differs from one on 12, so the trial shows that the cause is gone, not what rebuild 3's round 3 will read. Rebuild 3 was stopped at 17:20 UTC, at the end of the session: the partition had its GDS and views (again equal to chan_route_8), the top's base flow had finished its clock tree (``4_cts``, equal to top_route_9's) and was in global routing, and the partition's sign-off had started. The build goes on from its last finished stage: each flow stage is remade only when its inputs are newer, each ECO round only when its key changes (``flow/keyed_stage.sh``), and the partition's views are copied only when their content changes.
+
+Rebuild 3 went on at 18:36 UTC with the same command in the same clone and build folder, at f25dab4 (5b04094 with records only). Views and every flow stage that had finished were kept; the top's global routing ran again from its start.
+
+- Partition: its stages and views equal chan_route_8's again. ``signoff run signoff/utx_chan.toml -j 3`` beside the top took 85 minutes: SIGNOFF PASS, 31 checks (lock 2 of 2 with the locked limits beside the clone, faults 8 of 8, record 19 of 19).
+- Top base: finished at 19:50 UTC (global routing 14 minutes, detailed routing 44 minutes on 12 threads); ``6_final.odb`` equals top_route_9's byte for byte.
+- ECO rounds 1 to 6 with their fix stages: 19:50 to 21:25 UTC. Rounds 1 and 2 read as in rebuild 1. Round 3, with the fixed clock step, read as the trial above and routed to no violation. Each round's route ended with no violation, and each fix stage found no net without a wire. The figures that each round read after its route:
+
+.. code-block:: text
+
+   round  nets routed  setup slow (flow mode)  setup slow (func)  hold fast
+   1      957          +0.023 ns               +0.023 ns          +0.075 ns
+   2       23          -0.980 ns               +0.192 ns          +0.077 ns
+   3      237          +0.142 ns               +0.239 ns          +0.070 ns
+   4        5          +0.245 ns               +0.245 ns          +0.020 ns
+   5      117          +0.245 ns               +0.245 ns          +0.053 ns
+   6       15          +0.240 ns               +0.240 ns          +0.087 ns
+
+- Top sign-off (``signoff run signoff/utx_top.toml -j 12``, 52 minutes with faults): SIGNOFF FAIL, 28 checks passed, among them slack (60 of 60), faults (13 of 13), record (20 of 20 within the tolerances of ``runs/signoff.csv``), ir, power and goals. routing, drc, lvs and parasitics failed, all on one net, ``clknet_2_1__leaf__07547_``: it was in two pieces (``clock_slew_2112938/A``, added by round 3, did not reach the driver), and two Metal2 stubs of it, at (1078.08, 278.04) and (1078.08, 404.88) um, broke the minimum-area rule (M2.d). The closing lines are in ``runs/release_rebuild3_signoff.txt``.
+
+Cause: the net was whole after round 5 and in pieces in round 6's ``5_3_eco_route.odb``, so round 6's detailed route did it. In round 5 the net ran north to the repeater on a 116 um Metal2 segment at x = 1078.08 um, west of ``u_queue1``'s SRAM. Round 6's route rerouted the net's lower end, which then reached only y = 278.04 um, and dropped the Metal2 segment. It left only a via and a stub at each of the segment's two ends, and reported no violation. Opens are not router violations, and the fix stage looked only for nets without a wire.
+
+Fix (commit c3eaa34): ``flow/utx_top/route_opens.py`` joins each routed net's segments, via layers and pin shapes that touch on one routing layer, and lists the nets whose pins fall into more than one group. It reads 20,417 nets in 4 s. The fix stage of every round now runs it first and takes the listed nets' wires out, so that the stage's route takes them whole. After the stage it runs again with ``OPENS_FAIL=1``, which stops the build when any net is still in pieces. Before the fix went in, the script was run on these layouts:
+
+- rebuild 3's round 6: it listed ``clknet_2_1__leaf__07547_ is in 2 pieces`` and exited 1 with ``OPENS_FAIL=1``;
+- rebuild 3's base and rounds 1 to 5, and the signed-off top_route_9_eco6: 0 nets in pieces each.
+
+On a copy of rebuild 3's round 6 (4 threads, not part of the release), the fix stage took the net's wire out and routed it. Its route converged from 197 violations to none, and no antenna round was needed. The check after the stage read 0 nets in pieces. A sign-off run of the routing, drc, lvs and parasitics checks on that copy is recorded below.
+
+The clone was moved to c3eaa34 and ``make release THREADS=12`` started again at 22:16 UTC. The keys of all six ECO rounds changed with the scripts, so every round is redone. The partition's sign-off also runs again, since ``make signoff`` always runs it.

@@ -156,3 +156,13 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 4 (round 3's route)
      - see release_rebuild.rst
      -
+   * - release rebuild 3
+     - both
+     - clean rebuild at 5b04094: partition SIGNOFF PASS; top after six ECO rounds SIGNOFF FAIL on one clock net left in two pieces by round 6's route (release_rebuild.rst)
+     - +0.240 (sign-off, with the open net)
+     - 0
+     - +0.027 (sign-off, shift)
+     - 0
+     - 2 (Metal2 area, the open net's stubs)
+     - see release_rebuild.rst
+     - 429,254
