@@ -62,4 +62,51 @@ Fix (commit c3eaa34): ``flow/utx_top/route_opens.py`` joins each routed net's se
 
 On a copy of rebuild 3's round 6 (4 threads, not part of the release), the fix stage took the net's wire out and routed it. Its route converged from 197 violations to none, and no antenna round was needed. The check after the stage read 0 nets in pieces. A sign-off run of the routing, drc, lvs and parasitics checks on that copy is recorded below.
 
-The clone was moved to c3eaa34 and ``make release THREADS=12`` started again at 22:16 UTC. The keys of all six ECO rounds changed with the scripts, so every round is redone. The partition's sign-off also runs again, since ``make signoff`` always runs it.
+The clone was moved to c3eaa34 and ``make release THREADS=12`` started again at 22:16 UTC. The keys of all six ECO rounds had changed with the scripts, so every round was redone, and the partition's sign-off ran again, since ``make signoff`` always runs it. It was stopped at 23:10 UTC in round 3, after the trial below had shown that the rebuilt top fails a project check that this commit does not mend.
+
+Trial of the fixed round 6 (not part of the release)
+----------------------------------------------------
+
+The copy of rebuild 3's round 6 after the new fix stage (4 threads) was judged as follows.
+
+- ``signoff run signoff/utx_top.toml --only routing,lvs,parasitics,drc -j 2``:
+  - routing passed, 6 of 6 items: no open net, no router violation.
+  - lvs passed 11 of 12 items, opens among them. The twelfth, ``inside/utx_chan``, stood in error because the trial's build folder held a copy of the partition's sign-off report from another folder, which sign-off did not take as the partition's.
+  - parasitics had written every corner's SPEF.
+  - drc had not ended when the trial was stopped for this record.
+- ``scripts/checks/run_all.sh``, with the trial's sign-off extraction and the partition's from chan_route_8 (equal layout). 6 of 9 checks passed:
+  - passed: xprop; mbist_final (5782 cycles, each planted stuck bit caught); scan_shift (11 of 11 chains); flat_timing (setup +0.240 ns, hold +0.013 ns); spares; decap.
+  - ``mbist_synth`` and ``ir_split`` could not run, for want of inputs that the trial's folder did not hold (the top's synthesis netlist and a full sign-off report). The checks failed, as a check that can't run must.
+  - ``clock_tree`` failed. Insertion (4.295 ns against 5.1) and skew (0.490 ns against 0.7) pass, but four tree pins are over the 150 ps limit at the typical corner, in each mode:
+
+.. code-block:: text
+
+   clock_tree: func typ (judged): 190 ps at clock_slew_712924/A (sg13g2_buf_16, core_clk)
+   clock_tree: func typ (judged): 177 ps at clock_slew_612923/A (sg13g2_buf_16, core_clk)
+   clock_tree: func typ (judged): 167 ps at clock_slew_512922/A (sg13g2_buf_16, core_clk)
+   clock_tree: func typ (judged): 154 ps at clock_slew_2112938/A (sg13g2_buf_16, core_clk)
+   clock_tree FAIL: insertion 4.295 ns (limit 5.1), skew 0.490 ns (limit 0.7) over 18001 clock pins, 0 unclocked, latest at u_scheduler.g_channel[1].fraction[1]$_DFFE_PP_/CLK; clock slew worst 230 ps at clock_slew_712924/A (func slow), 12 pin slews over 150 ps in 3 of 3 judged sessions (462 s)
+
+The rebuilt top therefore does not meet the flat clock tree's slew limit, which top_route_9_eco6 meets. The cause lies in the ECO's clock step as this commit runs it in every round:
+
+- Three of the four pins are loads of ``clock_trunk_slew_113090``, the one repeater that round 6's ``trunk`` treatment put between ``clkbuf_2_2_0_clock_top_net`` at (2236.8, 468.7) um and the five repeaters of rounds 3 to 5. Those five stand at x = 1701 to 2199 um and y = 253 to 457 um. Halfway to their centre puts the trunk repeater at (2101.4, 419.6) um, and its net is 983 um of wire: more than one 16x buffer drives within 150 ps at the typical corner.
+- The fourth pin, ``clock_slew_2112938/A``, is the load that the fix stage routed again. Its net runs from south of ``u_queue1``'s SRAM (x = 1082 to 1785 um, y = 270 to 407 um) round the SRAM's west end to the repeater on its north edge: 831 um of wire from a 16x buffer.
+- The clock step judges each pin against ``ECO_CLOCK_SLEW`` = 0.18 ns at the slow corner. It assumes that the typical corner reads about 0.8 of the slow figure, but these pins read 0.81 to 0.86 of it, so 180 ps at slow gave 154 ps at typical.
+- No round measures the tree's pins again after its own route. A round's edits to the tree are judged first by the project's check, after sign-off.
+
+Release 1.0 needs this mended in the ECO's clock step, and then a full rebuild from ECO round 1. The next rebuild starts from that change.
+
+Experiment on the trunk repeater (placement estimates, slow corner, not part of the release): one OpenROAD session read the trial's routed round 6 with the slow corner and estimated every net's wires from placement. It then took ``clock_trunk_slew_113090`` out and gave its five loads two 16x repeaters fed from ``clkbuf_2_2_0_clock_top_net``, one for the west group (``clock_slew_512922``, ``612923``, ``712924``) and one for the east group (``clock_slew_812925``, ``412921``), so that each branch keeps its stage count. The estimates at the five repeater inputs:
+
+- before the edit: 99 to 173 ps, against 187 to 230 ps extracted after the route (about 1.33 times the estimate on the longest branch);
+- with the edit, each repeater placed halfway to its group's centre: 60 to 113 ps;
+- with the edit, each repeater placed 0.8 of the way to its group's centre: 61 to 71 ps.
+
+Even at 1.33 times, 71 ps stays well under the limit. The estimate sees no detour, though: it reads ``clock_slew_2112938/A`` at 58 ps against 180 ps extracted, since the route goes round the SRAM. So the next change to the clock step is planned as follows:
+
+- The ``trunk`` treatment gives each group of repeaters within reach its own repeater, instead of one for all.
+- The step's limit goes to 0.17 ns at the slow corner, which reads under 150 ps at typical at the ratios seen here.
+- A load on the far side of a macro from its driver gets a repeater on each side, so that no net detours round an SRAM.
+- Each round measures the tree's pins on its own extracted route and stops the build when one is over the limit.
+
+All four change the rounds' scripts, so the top is rebuilt from ECO round 1 after them.

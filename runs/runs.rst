@@ -158,7 +158,7 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      -
    * - release rebuild 3
      - both
-     - clean rebuild at 5b04094: partition SIGNOFF PASS; top after six ECO rounds SIGNOFF FAIL on one clock net left in two pieces by round 6's route (release_rebuild.rst)
+     - clean rebuild at 5b04094: partition SIGNOFF PASS; top after six ECO rounds SIGNOFF FAIL on one clock net left in two pieces by round 6's route; with that net routed again (trial), clock_tree fails on four tree pins at 154 to 190 ps at typical (release_rebuild.rst)
      - +0.240 (sign-off, with the open net)
      - 0
      - +0.027 (sign-off, shift)
