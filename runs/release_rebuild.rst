@@ -73,7 +73,7 @@ The copy of rebuild 3's round 6 after the new fix stage (4 threads) was judged a
   - routing passed, 6 of 6 items: no open net, no router violation.
   - lvs passed 11 of 12 items, opens among them. The twelfth, ``inside/utx_chan``, stood in error because the trial's build folder held a copy of the partition's sign-off report from another folder, which sign-off did not take as the partition's.
   - parasitics had written every corner's SPEF.
-  - drc had not ended when the trial was stopped for this record.
+  - drc had not ended after 50 minutes beside the other runs, and was stopped: the trial has no drc verdict.
 - ``scripts/checks/run_all.sh``, with the trial's sign-off extraction and the partition's from chan_route_8 (equal layout). 6 of 9 checks passed:
   - passed: xprop; mbist_final (5782 cycles, each planted stuck bit caught); scan_shift (11 of 11 chains); flat_timing (setup +0.240 ns, hold +0.013 ns); spares; decap.
   - ``mbist_synth`` and ``ir_split`` could not run, for want of inputs that the trial's folder did not hold (the top's synthesis netlist and a full sign-off report). The checks failed, as a check that can't run must.
@@ -102,11 +102,11 @@ Experiment on the trunk repeater (placement estimates, slow corner, not part of 
 - with the edit, each repeater placed halfway to its group's centre: 60 to 113 ps;
 - with the edit, each repeater placed 0.8 of the way to its group's centre: 61 to 71 ps.
 
-Even at 1.33 times, 71 ps stays well under the limit. The estimate sees no detour, though: it reads ``clock_slew_2112938/A`` at 58 ps against 180 ps extracted, since the route goes round the SRAM. So the next change to the clock step is planned as follows:
+With the edit at 0.8, the two new repeaters' own inputs read 77 and 98 ps. A grouping that needs no choice by hand also served: the repeaters joined when within 200 um of one another (single linkage), which gives ``512922``, ``612923``, ``712924`` and ``812925`` in one group and ``412921`` alone. It read 32 to 92 ps at the five repeater inputs, and 69 and 86 ps at the new repeaters' inputs. Even at 1.33 times, 98 ps stays well under the limit. The estimate sees no detour, though: it reads ``clock_slew_2112938/A`` at 58 ps against 180 ps extracted, since the route goes round the SRAM. So the next change to the clock step is planned as follows:
 
 - The ``trunk`` treatment gives each group of repeaters within reach its own repeater, instead of one for all.
 - The step's limit goes to 0.17 ns at the slow corner, which reads under 150 ps at typical at the ratios seen here.
-- A load on the far side of a macro from its driver gets a repeater on each side, so that no net detours round an SRAM.
+- A load on the far side of a macro from its driver gets a repeater on each side, so that no net detours round an SRAM. ``clknet_2_1__leaf__07547_`` is driven by a 16x buffer already, and carries the wide-wire rule of rounds 4 and 5, so neither a larger driver nor wide wires is left for it.
 - Each round measures the tree's pins on its own extracted route and stops the build when one is over the limit.
 
 All four change the rounds' scripts, so the top is rebuilt from ECO round 1 after them.
