@@ -219,9 +219,12 @@ top-eco5-fix:
 
 # Sixth ECO round, on the fifth round's fixed layout (first run on top_route_9): the wide wires made
 # the four far repeaters of clknet_2_2_0_clock_top_net slower (198 to 215 ps at typical), so they get
-# one repeater halfway to them instead, with a balancing pad taken out behind each
+# repeaters instead, with a balancing pad taken out behind each: one for each group of them within
+# 200 um of one another, 0.8 of the way from the driver to the group's centre (one for all five,
+# halfway, drove 983 um in release rebuild 3 and read up to 190 ps at typical)
 ECO6_SETTINGS = $(ECO3_SETTINGS) ECO_INPUT=$(PROJECT)/$(TOP_ECO5_RESULTS)/6_final.odb \
-	ECO_OUTPUT=$(PROJECT)/$(TOP_ECO6_RESULTS) ECO_REPORTS=$(PROJECT)/$(TOP_REPORTS)/eco6 ECO_CLOCK_REPEATED=trunk
+	ECO_OUTPUT=$(PROJECT)/$(TOP_ECO6_RESULTS) ECO_REPORTS=$(PROJECT)/$(TOP_REPORTS)/eco6 ECO_CLOCK_REPEATED=trunk \
+	ECO_CLOCK_TRUNK_REACH=200 ECO_CLOCK_TRUNK_FRACTION=0.8
 
 top-eco6:
 	env $(ECO6_SETTINGS) bash flow/utx_top/eco.sh

@@ -110,3 +110,16 @@ With the edit at 0.8, the two new repeaters' own inputs read 77 and 98 ps. A gro
 - Each round measures the tree's pins on its own extracted route and stops the build when one is over the limit.
 
 All four change the rounds' scripts, so the top is rebuilt from ECO round 1 after them.
+
+Trial of the grouped trunk (round 6 at 12 threads, not part of the release)
+---------------------------------------------------------------------------
+
+The ``trunk`` treatment now gives each group of repeaters within ``ECO_CLOCK_TRUNK_REACH`` (200 um, single linkage) its own 16x repeater, 0.8 of the way from the driver to the group's centre (``ECO_CLOCK_TRUNK_FRACTION``). Round 6 and its fix stage were run on a copy of rebuild 3's round 5 with ``make top-eco6 top-eco6-fix THREADS=12``, the command and thread count of the release build. Round 5 equals what a rebuild with this commit makes, because rounds 1 to 5 do not use the ``trunk`` treatment. The results:
+
+- Round 6's clock step put four repeaters: two on ``clknet_2_3_0_clock_top_net``, one for ``clock_slew_212919`` and one for ``clock_slew_312920``, and two on ``clknet_2_2_0_clock_top_net``, one for ``clock_slew_412921`` and one for ``clock_slew_512922`` to ``812925``.
+- The route ended with no violation. After the ECO the round read setup +0.247 ns at slow and hold +0.087 ns at fast.
+- The route again left ``clknet_2_1__leaf__07547_`` in two pieces. The fix stage routed it whole (0 nets in pieces after it).
+- Sign-off's ``slack`` and ``clocks`` checks passed, 60 of 60 and 30 of 30 (setup +0.2475 ns, hold +0.020 ns), and ``parasitics`` passed 3 of 3. The other checks were not run.
+- ``scripts/checks/clock_tree.py`` still failed, on one pin only: ``clock_slew_2112938/A`` at 154 ps at typical (180 ps at slow), in each mode. Insertion was 4.295 ns and skew 0.495 ns. The trunk's repeaters, 167 to 190 ps before, no longer appear among the pins over the limit.
+
+That pin's net runs from ``clkbuf_2_1__f__07547_``, a 16x buffer south of ``u_queue1``'s SRAM, round the SRAM's west end to the repeater on the SRAM's north edge. It read 144 ps at typical after round 5, and 154 ps once the fix stage had routed it again. The remaining step is a repeater on that detour, about midway at the SRAM's west end, or a route of the net across the SRAM. Either changes the rounds' scripts, and the top is then rebuilt from ECO round 1.

@@ -13,8 +13,9 @@
 # - a net whose driver has one size (a clock gate) or is a port gets its buffer loads moved beside
 #   the driver, which shortens the wire that the weak driver sees;
 # - a net whose loads over the limit are all repeaters of an earlier round gets wide wires
-#   (ECO_CLOCK_REPEATED=wide, rounds 4 and 5), or one repeater halfway to them with a pad taken
-#   out behind each (ECO_CLOCK_REPEATED=trunk, round 6).
+#   (ECO_CLOCK_REPEATED=wide, rounds 4 and 5), or repeaters with a pad taken out behind each
+#   (ECO_CLOCK_REPEATED=trunk, round 6): one for each group of them within ECO_CLOCK_TRUNK_REACH
+#   um of one another, ECO_CLOCK_TRUNK_FRACTION of the way from the driver to the group's centre.
 # ECO_CLOCK_SLEW is the limit at the slow corner: the typical corner reads about 0.8 of it.
 
 source [file join [file dirname [info script]] clock_procs.tcl]
@@ -212,46 +213,80 @@ proc eco_clock_slew {block limit reach cell} {
       set treatment $::env(ECO_CLOCK_REPEATED)
     }
     if {$repeated && $treatment eq "trunk"} {
-      # One 16x repeater halfway between the driver and the centre of those repeaters drives them,
-      # and the net loses its wide-wire rule: on top_route_9 round 5 the rule made the four far
-      # repeaters slower (198 to 215 ps at typical, against 152 to 191 ps without it). Behind each
-      # of those repeaters the first pad of a balancing chain comes out, so that the branches keep
-      # their stage count.
+      # Each group of those repeaters gets one 16x repeater between the driver and the group's
+      # centre, and the net loses its wide-wire rule: on top_route_9 round 5 the rule made the four
+      # far repeaters slower (198 to 215 ps at typical, against 152 to 191 ps without it). The
+      # repeaters join one group when within ECO_CLOCK_TRUNK_REACH of one another (single linkage);
+      # one repeater for all five of release rebuild 3's round 6 drove 983 um and read 154 to
+      # 190 ps at typical. Behind each of those repeaters the first pad of a balancing chain comes
+      # out, so that the branches keep their stage count.
       lassign [eco_clock_centre [$driver getBBox]] x0 y0
-      set sx 0
-      set sy 0
+      set trunk_reach [expr {$::env(ECO_CLOCK_TRUNK_REACH) * $um}]
+      set fraction $::env(ECO_CLOCK_TRUNK_FRACTION)
+      set points {}
       foreach iterm $over {
-        lassign [eco_clock_centre [$iterm getBBox]] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
+        lappend points [eco_clock_centre [$iterm getBBox]]
       }
-      set cx [expr {$sx / double([llength $over])}]
-      set cy [expr {$sy / double([llength $over])}]
-      $net setNonDefaultRule NULL
-      set net_held [$net isDoNotTouch]
-      $net setDoNotTouch 0
-      lassign [eco_clock_site $block [expr {($x0 + $cx) / 2.0}] [expr {($y0 + $cy) / 2.0}] $cx $cy] px py
-      set made [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $over {eco_clock_pin $iterm}] \
-        -location [list [expr {$px / $um}] [expr {$py / $um}]] \
-        -buffer_name clock_trunk_slew_$::eco_clock_repeaters -net_name clock_trunk_slew_${::eco_clock_repeaters}_net]
-      incr ::eco_clock_repeaters
-      $net setDoNotTouch $net_held
-      set repeater [sta::sta_to_db_inst $made]
-      [[$repeater findITerm X] getNet] setSigType CLOCK
-      incr repeaters
-      set out 0
-      foreach iterm $over {
-        set below [[[$iterm getInst] findITerm X] getNet]
-        foreach load [$below getITerms] {
-          if {[$load isInputSignal] && [string match clock_pad_* [[$load getInst] getName]]} {
-            remove_pad $block [$load getInst]
-            incr pads
-            incr out
-            break
+      set count [llength $over]
+      set label {}
+      for {set i 0} {$i < $count} {incr i} {
+        lappend label $i
+      }
+      set changed 1
+      while {$changed} {
+        set changed 0
+        for {set i 0} {$i < $count} {incr i} {
+          for {set j 0} {$j < $count} {incr j} {
+            lassign [lindex $points $i] xi yi
+            lassign [lindex $points $j] xj yj
+            if {abs($xi - $xj) + abs($yi - $yj) <= $trunk_reach && [lindex $label $j] < [lindex $label $i]} {
+              lset label $i [lindex $label $j]
+              set changed 1
+            }
           }
         }
       }
-      note "  clock net [$net getName]: repeater [$repeater getName] for its repeaters ($names), $out pads taken out behind them"
+      set trunk_groups {}
+      for {set i 0} {$i < $count} {incr i} {
+        dict lappend trunk_groups [lindex $label $i] [lindex $over $i]
+      }
+      $net setNonDefaultRule NULL
+      dict for {key pins} $trunk_groups {
+        set sx 0
+        set sy 0
+        foreach iterm $pins {
+          lassign [eco_clock_centre [$iterm getBBox]] x y
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+        }
+        set cx [expr {$sx / double([llength $pins])}]
+        set cy [expr {$sy / double([llength $pins])}]
+        set net_held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        lassign [eco_clock_site $block [expr {$x0 + $fraction * ($cx - $x0)}] [expr {$y0 + $fraction * ($cy - $y0)}] $cx $cy] px py
+        set made [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $pins {eco_clock_pin $iterm}] \
+          -location [list [expr {$px / $um}] [expr {$py / $um}]] \
+          -buffer_name clock_trunk_slew_$::eco_clock_repeaters -net_name clock_trunk_slew_${::eco_clock_repeaters}_net]
+        incr ::eco_clock_repeaters
+        $net setDoNotTouch $net_held
+        set repeater [sta::sta_to_db_inst $made]
+        [[$repeater findITerm X] getNet] setSigType CLOCK
+        incr repeaters
+        set out 0
+        foreach iterm $pins {
+          set below [[[$iterm getInst] findITerm X] getNet]
+          foreach load [$below getITerms] {
+            if {[$load isInputSignal] && [string match clock_pad_* [[$load getInst] getName]]} {
+              remove_pad $block [$load getInst]
+              incr pads
+              incr out
+              break
+            }
+          }
+        }
+        set group_names [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        note "  clock net [$net getName]: repeater [$repeater getName] for its repeaters ($group_names), $out pads taken out behind them"
+      }
       continue
     }
     if {$repeated} {
