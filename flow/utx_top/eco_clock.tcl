@@ -135,6 +135,18 @@ proc eco_clock_wide_rule {} {
   return $name
 }
 
+# Centre of a list of pins: the mean of their boxes' centres
+proc eco_clock_mean {iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [eco_clock_centre [$iterm getBBox]] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / double([llength $iterms])}] [expr {$sy / double([llength $iterms])}]]
+}
+
 proc eco_clock_slew {block limit reach cell} {
   set um [$block getDbUnitsPerMicron]
   set reach [expr {$reach * $um}]
@@ -252,15 +264,7 @@ proc eco_clock_slew {block limit reach cell} {
       }
       $net setNonDefaultRule NULL
       dict for {key pins} $trunk_groups {
-        set sx 0
-        set sy 0
-        foreach iterm $pins {
-          lassign [eco_clock_centre [$iterm getBBox]] x y
-          set sx [expr {$sx + $x}]
-          set sy [expr {$sy + $y}]
-        }
-        set cx [expr {$sx / double([llength $pins])}]
-        set cy [expr {$sy / double([llength $pins])}]
+        lassign [eco_clock_mean $pins] cx cy
         set net_held [$net isDoNotTouch]
         $net setDoNotTouch 0
         lassign [eco_clock_site $block [expr {$x0 + $fraction * ($cx - $x0)}] [expr {$y0 + $fraction * ($cy - $y0)}] $cx $cy] px py
@@ -332,15 +336,7 @@ proc eco_clock_slew {block limit reach cell} {
     }
     foreach group $groups {
       lassign $group gx gy pins
-      set sx 0
-      set sy 0
-      foreach iterm $pins {
-        lassign [eco_clock_centre [$iterm getBBox]] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-      }
-      set cx [expr {$sx / double([llength $pins])}]
-      set cy [expr {$sy / double([llength $pins])}]
+      lassign [eco_clock_mean $pins] cx cy
       # A group beside the driver gains nothing from a repeater
       if {abs($cx - $x0) + abs($cy - $y0) < $reach} {
         note "  clock net [$net getName]: loads over the limit beside its 16x driver, left as they are"
