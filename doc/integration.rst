@@ -328,7 +328,7 @@ The views are listed in :doc:`handoff_views`. They model the block as follows, a
 Sign-off state and release
 --------------------------
 
-Both levels pass sign-off (``chan_route_8``; ``top_route_9_eco6``), every project check passes on both final layouts, and ``signoff/pending`` is empty. Release 1.0 has not been made: it is ``make release`` (``make signoff`` from a clean checkout with an empty build folder, then ``signoff run --release`` for each level and ``make handoff``), and no such run has passed yet (``runs/release_rebuild.rst``). The first clean rebuild was stopped in ECO round 3 on four route shorts, whose cause is fixed. The third ran to the end: the partition passed sign-off, and the top failed routing, drc, lvs and parasitics on one clock net that ECO round 6's route had left in two pieces. The ECO fix stage now routes such nets again. On a trial of that round, the project's clock-tree check read four pins of the rebuilt top's tree over 150 ps at the typical corner (154 to 190 ps), so the ECO's clock step needs mending before the top is rebuilt for the release. The figures in these notes come from ``top_route_9_eco6``, which meets that limit. ``signoff run --release`` on the current build passed at both levels (``runs/release_bars_preview.txt``); that is not the release. Until it is, the views handed over come from the build that made the figures here (see :doc:`handoff_views`), not from a release.
+Both levels pass sign-off (``chan_route_8``; ``top_route_9_eco6``), every project check passes on both final layouts, and ``signoff/pending`` is empty. Release 1.0 has not been made: it is ``make release`` (``make signoff`` from a clean checkout with an empty build folder, then ``signoff run --release`` for each level and ``make handoff``), and no such run has passed yet (``runs/release_rebuild.rst``). The first clean rebuild was stopped in ECO round 3 on four route shorts, whose cause is fixed. The third ran to the end: the partition passed sign-off, and the top failed routing, drc, lvs and parasitics on one clock net that ECO round 6's route had left in two pieces. The ECO fix stage now routes such nets again. On a trial of that round, the project's clock-tree check read four pins of the rebuilt top's tree over 150 ps at the typical corner (154 to 190 ps), so the ECO's clock step needs mending before the top is rebuilt for the release. Three of the four are mended in a trial of the changed round 6; the fourth, behind a net that detours round an SRAM, is not yet. The figures in these notes come from ``top_route_9_eco6``, which meets that limit. ``signoff run --release`` on the current build passed at both levels (``runs/release_bars_preview.txt``); that is not the release. Until it is, the views handed over come from the build that made the figures here (see :doc:`handoff_views`), not from a release.
 
 Margins to know of:
 

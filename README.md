@@ -4,7 +4,7 @@ Giulianova-UTX is the four-channel upstream burst modulator of a DOCSIS 3.0 cabl
 
 ![Merged GDS of the top with the four partitions along the north edge (top_route_9_eco6, fill and the metals above Metal4 hidden)](runs/top_route_9_eco6_layout.png)
 
-Both levels pass sign-off on the current build. The partition `utx_chan` is signed off at its 52% outline (SIGNOFF PASS, chan_route_8). The top `utx_top` is signed off on top_route_9 after six scripted ECO rounds on its routed database (top_route_9_eco6, SIGNOFF PASS, 31 checks), and the project's own checks pass on both final layouts (9 of 9 checks, and 20 of 20 of their planted faults caught). `signoff/pending` is empty. Release 1.0 is not made. It is `make release` from a clean checkout with an empty build folder (`runs/release_rebuild.rst`). Three such rebuilds have run. Each reproduced the partition exactly (chan_route_8), and the first and third also the top's base layout (top_route_9). The first stopped on four shorts in ECO round 3, whose cause, a clock repeater placed across an SRAM from its load, is fixed. The third rebuild ran every stage: the partition passed sign-off (SIGNOFF PASS, 31 checks), and the top failed it (SIGNOFF FAIL, 28 checks passed). All four failed checks (routing, drc, lvs, parasitics) came from one clock net that round 6's detailed route left in two pieces while it reported no violation. The ECO fix stage now finds nets in pieces and routes them again (`flow/utx_top/route_opens.py`, commit c3eaa34). A trial of round 6 with that fix routed clean. The project's clock-tree check then read four tree pins of the rebuilt top at 154 to 190 ps at the typical corner, over the 150 ps limit that top_route_9_eco6 meets. The ECO's clock step, as the current scripts run it in every round, leaves them so: one repeater drives 983 um of wire, and another net detours 831 um round an SRAM. The step must be mended, and the top rebuilt from its first ECO round, before the release. No sign-off of a rebuilt top has passed yet. On the current build, `signoff run --release` passed at both levels (SIGNOFF PASS, `runs/release_bars_preview.txt`); that run is not the release. The figures below come from commit 8130b95 and the build that its flow scripts made; the ECO rounds are described in `runs/top_route_9_eco.rst`, and every run in `runs/`.
+Both levels pass sign-off on the current build. The partition `utx_chan` is signed off at its 52% outline (SIGNOFF PASS, chan_route_8). The top `utx_top` is signed off on top_route_9 after six scripted ECO rounds on its routed database (top_route_9_eco6, SIGNOFF PASS, 31 checks), and the project's own checks pass on both final layouts (9 of 9 checks, and 20 of 20 of their planted faults caught). `signoff/pending` is empty. Release 1.0 is not made. It is `make release` from a clean checkout with an empty build folder (`runs/release_rebuild.rst`). Three such rebuilds have run. Each reproduced the partition exactly (chan_route_8), and the first and third also the top's base layout (top_route_9). The first stopped on four shorts in ECO round 3, whose cause, a clock repeater placed across an SRAM from its load, is fixed. The third rebuild ran every stage: the partition passed sign-off (SIGNOFF PASS, 31 checks), and the top failed it (SIGNOFF FAIL, 28 checks passed). All four failed checks (routing, drc, lvs, parasitics) came from one clock net that round 6's detailed route left in two pieces while it reported no violation. The ECO fix stage now finds nets in pieces and routes them again (`flow/utx_top/route_opens.py`, commit c3eaa34). A trial of round 6 with that fix routed clean. The project's clock-tree check then read four tree pins of the rebuilt top at 154 to 190 ps at the typical corner, over the 150 ps limit that top_route_9_eco6 meets. Three were loads of one repeater that drove 983 um of wire. Round 6 now gives each group of those loads its own repeater, and a trial of that round at the release's 12 threads left none of them over the limit (commit a043a35). The fourth, `clock_slew_2112938/A` at 154 ps, is at the end of a net that detours 831 um round an SRAM. It still needs a repeater on the detour, and then the top must be rebuilt from its first ECO round, before the release. No sign-off of a rebuilt top has passed yet. On the current build, `signoff run --release` passed at both levels (SIGNOFF PASS, `runs/release_bars_preview.txt`); that run is not the release. The figures below come from commit 8130b95 and the build that its flow scripts made; the ECO rounds are described in `runs/top_route_9_eco.rst`, and every run in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
