@@ -221,10 +221,13 @@ top-eco5-fix:
 # the four far repeaters of clknet_2_2_0_clock_top_net slower (198 to 215 ps at typical), so they get
 # repeaters instead, with a balancing pad taken out behind each: one for each group of them within
 # 200 um of one another, 0.8 of the way from the driver to the group's centre (one for all five,
-# halfway, drove 983 um in release rebuild 3 and read up to 190 ps at typical)
+# halfway, drove 983 um in release rebuild 3 and read up to 190 ps at typical), or halfway along
+# the way round a macro across the straight path. Repeaters of earlier rounds are held to 0.16 ns at
+# slow (ECO_CLOCK_TRUNK_SLEW): rebuild 3 left clock_slew_2112938/A at 170 ps at slow after round 5,
+# on a net that went 831 um round u_queue1's SRAM, and at 154 ps at typical after round 6
 ECO6_SETTINGS = $(ECO3_SETTINGS) ECO_INPUT=$(PROJECT)/$(TOP_ECO5_RESULTS)/6_final.odb \
 	ECO_OUTPUT=$(PROJECT)/$(TOP_ECO6_RESULTS) ECO_REPORTS=$(PROJECT)/$(TOP_REPORTS)/eco6 ECO_CLOCK_REPEATED=trunk \
-	ECO_CLOCK_TRUNK_REACH=200 ECO_CLOCK_TRUNK_FRACTION=0.8
+	ECO_CLOCK_TRUNK_REACH=200 ECO_CLOCK_TRUNK_FRACTION=0.8 ECO_CLOCK_TRUNK_SLEW=0.16
 
 top-eco6:
 	env $(ECO6_SETTINGS) bash flow/utx_top/eco.sh

@@ -15,8 +15,14 @@
 # - a net whose loads over the limit are all repeaters of an earlier round gets wide wires
 #   (ECO_CLOCK_REPEATED=wide, rounds 4 and 5), or repeaters with a pad taken out behind each
 #   (ECO_CLOCK_REPEATED=trunk, round 6): one for each group of them within ECO_CLOCK_TRUNK_REACH
-#   um of one another, ECO_CLOCK_TRUNK_FRACTION of the way from the driver to the group's centre.
+#   um of one another, ECO_CLOCK_TRUNK_FRACTION of the way from the driver to the group's centre,
+#   or halfway along the way round a macro that lies across the straight path.
 # ECO_CLOCK_SLEW is the limit at the slow corner: the typical corner reads about 0.8 of it.
+# ECO_CLOCK_TRUNK_SLEW, where set, is a lower limit at the slow corner for loads that are repeaters of
+# an earlier round (clock_slew_*): their input nets are the tree's longest, and a reroute in the
+# round's own route or fix stage lengthens them most (release rebuild 3: clock_slew_2112938/A read
+# 170 ps at slow and 144 ps at typical after round 5, under ECO_CLOCK_SLEW, and 154 ps at typical
+# after round 6's reroute, over the tree's 150 ps).
 
 source [file join [file dirname [info script]] clock_procs.tcl]
 
@@ -27,6 +33,21 @@ proc eco_clock_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The macros, each with its box and that box grown by a margin of 12 um: {inst box x1 y1 x2 y2}
+proc eco_clock_macros {block} {
+  set margin [expr {12 * [$block getDbUnitsPerMicron]}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend macros [list $inst $box [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  return $macros
+}
+
 # A repeater's site, halfway between its driver and its loads, kept clear of the macros
 # In the first clean rebuild's third round, the halfway point of a repeater for one load north of
 # u_queue1's SRAM fell inside the SRAM, and placement put the repeater south of it, so that its
@@ -35,18 +56,10 @@ proc eco_clock_centre {box} {
 # so that the repeater's output stays on the loads' side, and its input takes the path that the net
 # took before. Returns the point in database units.
 proc eco_clock_site {block x y cx cy} {
-  set margin [expr {12 * [$block getDbUnitsPerMicron]}]
   for {set pass 0} {$pass < 4} {incr pass} {
     set inside 0
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} {
-        continue
-      }
-      set box [$inst getBBox]
-      set x1 [expr {[$box xMin] - $margin}]
-      set y1 [expr {[$box yMin] - $margin}]
-      set x2 [expr {[$box xMax] + $margin}]
-      set y2 [expr {[$box yMax] + $margin}]
+    foreach macro [eco_clock_macros $block] {
+      lassign $macro inst box x1 y1 x2 y2
       if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} {
         continue
       }
@@ -74,8 +87,9 @@ proc eco_clock_site {block x y cx cy} {
   return [list $x $y]
 }
 
-# Clock nets with a load pin over the limit, and those pins
-proc eco_clock_slow_nets {block limit} {
+# Clock nets with a load pin over the limit, and those pins; a load that is a repeater of an earlier
+# round is held to repeater_limit when one is given
+proc eco_clock_slow_nets {block limit {repeater_limit ""}} {
   sta::worst_slack_cmd max
   set found {}
   foreach net [$block getNets] {
@@ -105,7 +119,11 @@ proc eco_clock_slow_nets {block limit} {
         continue
       }
       set pin [eco_clock_pin $iterm]
-      if {$pin ne "NULL" && [get_property $pin slew_max] > $limit} {
+      set bound $limit
+      if {$repeater_limit ne "" && [string match clock_slew_* [[$iterm getInst] getName]]} {
+        set bound $repeater_limit
+      }
+      if {$pin ne "NULL" && [get_property $pin slew_max] > $bound} {
         lappend over $iterm
       }
     }
@@ -135,6 +153,62 @@ proc eco_clock_wide_rule {} {
   return $name
 }
 
+# The way round a macro that lies across the straight path from (x0, y0) to (cx, cy)
+# A path whose two ends lie on opposite sides of a macro (with MARGIN around it), both within its
+# span across, goes round one end of it: rebuild 3's clknet_2_1__leaf__07547_ ran 831 um from its
+# driver south of u_queue1's SRAM round the SRAM's west end to a repeater north of it. Returns the
+# point halfway along the shorter way round (on the macro's margin), or nothing where no macro
+# lies across the path. Points in database units.
+proc eco_clock_detour {block x0 y0 cx cy} {
+  foreach macro [eco_clock_macros $block] {
+    lassign $macro inst box x1 y1 x2 y2
+    # Across in y: both ends within the x span (with margin), on opposite sides of the macro's own
+    # edges in y (rebuild 3's driver sat 9 um south of the SRAM, inside the margin); or the same
+    # across in x
+    foreach axis {y x} {
+      if {$axis eq "y"} {
+        lassign [list $x0 $y0 $cx $cy $x1 [$box yMin] $x2 [$box yMax]] a0 b0 a1 b1 lo blo hi bhi
+      } else {
+        lassign [list $y0 $x0 $cy $cx $y1 [$box xMin] $y2 [$box xMax]] a0 b0 a1 b1 lo blo hi bhi
+      }
+      if {!($a0 > $lo && $a0 < $hi && $a1 > $lo && $a1 < $hi)} {
+        continue
+      }
+      if {!(($b0 <= $blo && $b1 >= $bhi) || ($b0 >= $bhi && $b1 <= $blo))} {
+        continue
+      }
+      # Out along the driver's side to one end, across, and back to the loads
+      set low [expr {($a0 - $lo) + ($a1 - $lo)}]
+      set high [expr {($hi - $a0) + ($hi - $a1)}]
+      if {$low <= $high} {
+        set end $lo
+      } else {
+        set end $hi
+      }
+      set out [expr {abs($end - $a0)}]
+      set across [expr {abs($b1 - $b0)}]
+      set half [expr {($out + $across + abs($end - $a1)) / 2.0}]
+      set step [expr {$b1 >= $b0 ? 1 : -1}]
+      if {$half <= $out} {
+        set a [expr {$a0 + ($end > $a0 ? 1 : -1) * $half}]
+        set b $b0
+      } elseif {$half <= $out + $across} {
+        set a $end
+        set b [expr {$b0 + $step * ($half - $out)}]
+      } else {
+        set a [expr {$end + ($a1 > $end ? 1 : -1) * ($half - $out - $across)}]
+        set b $b1
+      }
+      note "  [$inst getName] lies across the path: repeater halfway along the way round it"
+      if {$axis eq "y"} {
+        return [list $a $b]
+      }
+      return [list $b $a]
+    }
+  }
+  return {}
+}
+
 # Centre of a list of pins: the mean of their boxes' centres
 proc eco_clock_mean {iterms} {
   set sx 0
@@ -155,7 +229,11 @@ proc eco_clock_slew {block limit reach cell} {
   set sized 0
   set pads 0
   set widened 0
-  foreach entry [eco_clock_slow_nets $block $limit] {
+  set repeater_limit ""
+  if {[info exists ::env(ECO_CLOCK_TRUNK_SLEW)] && $::env(ECO_CLOCK_TRUNK_SLEW) ne ""} {
+    set repeater_limit $::env(ECO_CLOCK_TRUNK_SLEW)
+  }
+  foreach entry [eco_clock_slow_nets $block $limit $repeater_limit] {
     lassign $entry name over
     # An earlier edit may have taken the net or a load out (a pad behind a repeater)
     set net [$block findNet $name]
@@ -267,7 +345,14 @@ proc eco_clock_slew {block limit reach cell} {
         lassign [eco_clock_mean $pins] cx cy
         set net_held [$net isDoNotTouch]
         $net setDoNotTouch 0
-        lassign [eco_clock_site $block [expr {$x0 + $fraction * ($cx - $x0)}] [expr {$y0 + $fraction * ($cy - $y0)}] $cx $cy] px py
+        set detour [eco_clock_detour $block $x0 $y0 $cx $cy]
+        if {[llength $detour]} {
+          lassign $detour px py
+        } else {
+          set px [expr {$x0 + $fraction * ($cx - $x0)}]
+          set py [expr {$y0 + $fraction * ($cy - $y0)}]
+        }
+        lassign [eco_clock_site $block $px $py $cx $cy] px py
         set made [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $pins {eco_clock_pin $iterm}] \
           -location [list [expr {$px / $um}] [expr {$py / $um}]] \
           -buffer_name clock_trunk_slew_$::eco_clock_repeaters -net_name clock_trunk_slew_${::eco_clock_repeaters}_net]
