@@ -123,3 +123,36 @@ The ``trunk`` treatment now gives each group of repeaters within ``ECO_CLOCK_TRU
 - ``scripts/checks/clock_tree.py`` still failed, on one pin only: ``clock_slew_2112938/A`` at 154 ps at typical (180 ps at slow), in each mode. Insertion was 4.295 ns and skew 0.495 ns. The trunk's repeaters, 167 to 190 ps before, no longer appear among the pins over the limit.
 
 That pin's net runs from ``clkbuf_2_1__f__07547_``, a 16x buffer south of ``u_queue1``'s SRAM, round the SRAM's west end to the repeater on the SRAM's north edge. It read 144 ps at typical after round 5, and 154 ps once the fix stage had routed it again. The remaining step is a repeater on that detour, about midway at the SRAM's west end, or a route of the net across the SRAM. Either changes the rounds' scripts, and the top is then rebuilt from ECO round 1.
+
+Trial of the repeater round the SRAM (round 6 at 12 threads, not part of the release)
+-------------------------------------------------------------------------------------
+
+Commit ea9a85b changes round 6's clock step in two ways:
+
+- Loads that are repeaters of an earlier round (``clock_slew_*``) are held to ``ECO_CLOCK_TRUNK_SLEW`` = 0.16 ns at the slow corner, not to the step's 0.18 ns. After rebuild 3's round 5, ``clock_slew_2112938/A`` read 170 ps at slow (144 ps at typical), under 0.18 ns, and 154 ps at typical after round 6's reroute. A session on round 5's layout and round 6's own extraction listed, among repeater inputs, 374 to 182 ps at the seven repeaters that round 6 treats anyway, then 170 ps at ``clock_slew_2112938/A``, 158 ps at ``clock_slew_1112928/A`` and 155 ps at ``clock_slew_912926/A``. So 0.16 ns adds only the one pin. The lower limit is kept to repeaters, since round 5 also left pads and leaf buffers at 150 to 173 ps at slow that read under 133 ps at typical.
+- A trunk repeater whose straight path from the driver crosses a macro goes halfway along the shorter way round it, on the macro's 12 um margin, instead of 0.8 of the way to its loads. Where the driver and the loads lie on opposite sides of a macro and both lie within its span, any route goes round one end.
+
+The planned lower step limit for all pins (0.17 ns) was not taken: it would have treated about 20 more pins that already read under the limit at typical. Also not done: a measure of the tree's pins after each round's own route. The project's ``clock_tree`` check after sign-off is still the first to judge a round's edits to the tree.
+
+Round 6 and its fix stage were run again on the copy of rebuild 3's round 5, with ``make top-eco6 top-eco6-fix THREADS=12`` (11 minutes). From its ``eco.rpt``:
+
+.. code-block:: text
+
+   u_queue1.u_sram.u_macro lies across the path: repeater halfway along the way round it
+   clock net clknet_2_1__leaf__07547_: repeater clock_trunk_slew_413093 for its repeaters (clock_slew_2112938/A), 0 pads taken out behind them
+   clock slew: 5 repeaters, 5 pads taken out behind them, 0 drivers sized up, 0 buffers moved, 0 nets on wide wires
+   nets to route again: 21
+   after the ECO, extracted, slow corner: setup 0.244 ns, hold 0.326 ns, 0 slew and 0 capacitance misses
+   after the ECO, extracted, fast corner: setup 2.343 ns, hold 0.087 ns, 0 slew and 0 capacitance misses
+
+- The new repeater stands at (1070.0, 366.4) um, at the west end of ``u_queue1``'s SRAM, about 320 um of path from the driver and from ``clock_slew_2112938``.
+- The two trunk repeaters of the first trial that lay behind ``u_queue2``'s SRAM also moved to the way round it: (2750.0, 468.8) and (2023.0, 381.3) um.
+- The route ended with no violation. The opens check found no net in pieces, before or after the fix stage.
+- Sign-off's ``slack`` and ``clocks`` checks passed, 60 of 60 and 30 of 30, with setup +0.2435 ns and hold +0.0206 ns. ``parasitics`` passed 3 of 3. The other checks were not run on the trial.
+- ``scripts/checks/clock_tree.py`` passed:
+
+.. code-block:: text
+
+   clock_tree PASS: insertion 4.295 ns (limit 5.1), skew 0.508 ns (limit 0.7) over 18001 clock pins, 0 unclocked, latest at u_scheduler.g_channel[1].fraction[1]$_DFFE_PP_/CLK; clock slew worst 173 ps at clock_sram_u_queue1.u_sram.u_macro/A (func slow), 0 pin slews over 150 ps in 0 of 3 judged sessions (53 s)
+
+``clock_slew_2112938/A`` reads 52 ps at typical (154 ps before), and the new repeater's input reads 52 ps. The worst tree pin at typical is now ``clkbuf_leaf_6_clock_top_net/A`` at 138 ps. The branch behind the new repeater gained one stage, since no pad stood behind ``clock_slew_2112938``. Skew went from 0.495 to 0.508 ns. The release build started from ea9a85b.
