@@ -132,7 +132,7 @@ Commit ea9a85b changes round 6's clock step in two ways:
 - Loads that are repeaters of an earlier round (``clock_slew_*``) are held to ``ECO_CLOCK_TRUNK_SLEW`` = 0.16 ns at the slow corner, not to the step's 0.18 ns. After rebuild 3's round 5, ``clock_slew_2112938/A`` read 170 ps at slow (144 ps at typical), under 0.18 ns, and 154 ps at typical after round 6's reroute. A session on round 5's layout and round 6's own extraction listed, among repeater inputs, 374 to 182 ps at the seven repeaters that round 6 treats anyway, then 170 ps at ``clock_slew_2112938/A``, 158 ps at ``clock_slew_1112928/A`` and 155 ps at ``clock_slew_912926/A``. So 0.16 ns adds only the one pin. The lower limit is kept to repeaters, since round 5 also left pads and leaf buffers at 150 to 173 ps at slow that read under 133 ps at typical.
 - A trunk repeater whose straight path from the driver crosses a macro goes halfway along the shorter way round it, on the macro's 12 um margin, instead of 0.8 of the way to its loads. Where the driver and the loads lie on opposite sides of a macro and both lie within its span, any route goes round one end.
 
-The planned lower step limit for all pins (0.17 ns) was not taken: it would have treated about 20 more pins that already read under the limit at typical. Also not done: a measure of the tree's pins after each round's own route. The project's ``clock_tree`` check after sign-off is still the first to judge a round's edits to the tree.
+The planned lower step limit for all pins (0.17 ns) was not taken. On the same session it would have missed ``clock_slew_2112938/A`` (170 ps, not over 0.17 ns) and treated ``clkbuf_leaf_59_clock_top_net_regs/A`` (173 ps at slow, under 116 ps at typical in the first trial). Also not done: a measure of the tree's pins after each round's own route. The project's ``clock_tree`` check after sign-off is still the first to judge a round's edits to the tree.
 
 Round 6 and its fix stage were run again on the copy of rebuild 3's round 5, with ``make top-eco6 top-eco6-fix THREADS=12`` (11 minutes). From its ``eco.rpt``:
 
