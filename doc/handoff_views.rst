@@ -95,10 +95,12 @@ Constraints
 
 ``at_mean_arrival`` picks the reference register from the corner's own clock latencies, so a mode's files differ between corners in that register only. In the partition, ``func`` and ``bist`` give the same file. The files carry capacitance in picofarads, the unit of the standard-cell Liberty.
 
-Results on chan_route_6 and top_route_7
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-The target ran on the final layouts, chan_route_8 and top_route_9_eco6 (top run 9 after its six ECO rounds, signed off), at commit 8130b95 with the run records of that layout not yet committed: it passed in 232 s and wrote 72 files listed in ``MANIFEST.txt`` (log ``build/runlogs/handoff_eco6.log``). It had also run on chan_route_8 with top_route_9's first ECO round before its fix stage (232 s, ``build/runlogs/handoff9.log``). These are the build's views, not a release's.
+Release 1.0 (commit ea9a85b, ``runs/release_1_0.rst``): ``make release`` ran the target on the release's final layouts, the partition (equal to chan_route_8) and the top after ECO round 6 and its fix stage, beside the release bars of both levels. It passed in 214 s and wrote 72 files listed in ``MANIFEST.txt``, with the commit ea9a85b69f63aa4d9e7bf0cbc3524b79d1081a84; its check that the merged GDS holds the partition's own shapes in each of the four places passed. These are the views of release 1.0. They are built, not committed: ``make release`` in a clean clone of ea9a85b builds them again.
+
+Before the release, the target ran on chan_route_8 and top_route_9_eco6 (top run 9 after its six ECO rounds, signed off), at commit 8130b95 with the run records of that layout not yet committed: it passed in 232 s and wrote 72 files listed in ``MANIFEST.txt`` (log ``build/runlogs/handoff_eco6.log``). It had also run on chan_route_8 with top_route_9's first ECO round before its fix stage (232 s, ``build/runlogs/handoff9.log``). These are the build's views, not a release's.
 
 The target was run twice on the partition's chan_route_6 and the top's top_route_7 after its ECO, beside a layout flow. It passed in 261 s and 303 s with two threads and 0.45 GB peak memory, and wrote 304 MB, 38 views and 34 files in ``logs/``. The KLayout check took 9 to 11 s, each extraction 7 to 11 s, each abstract and netlist session 4 to 5 s and each of the 24 timing sessions 6 to 15 s.
 

@@ -3,7 +3,7 @@ Giulianova-UTX integration
 
 Giulianova-UTX is placed in the chip as one hard block, ``utx_top``. It holds four copies of the channel partition ``utx_chan`` in a row along its north edge, the four burst-queue SRAMs below them, and the ingress, scheduler, register block, memory BIST controller, sample path and DAC FIFO in the south band. Each partition holds three SRAMs of its own. The ports and registers are described in :doc:`interface`, and the files handed over in :doc:`handoff_views` (section Hand-off views).
 
-Every figure names the run that made it. The top's final layout is top run 9 after six ECO rounds on its routed database (``top_route_9_eco6``, on the outline of run 8), which passes sign-off; the partition's is the signed-off partition run ``chan_route_8``. Some of the top's figures come from earlier sign-off runs of top runs 8 and 9, as named.
+Every figure names the run that made it. The released top is release 1.0 (commit ea9a85b, ``runs/release_1_0.rst``): top run 9's base layout after six ECO rounds on its routed database, as that commit's scripts make them. The partition's layout in the release equals the signed-off partition run ``chan_route_8``. Figures named ``top_route_9_eco6`` come from the earlier signed-off top, which the ECO scripts of commit 8130b95 made on the same base layout. It has the same outline, pins, taps and grid, and differs in the ECO's cells and routes; the release reads the same tap currents to 0.1 mA. Some of the top's figures come from earlier sign-off runs of top runs 8 and 9, as named.
 
 Outline and pins
 ----------------
@@ -130,15 +130,15 @@ The static drop limit is 2% at 1.25 times peak power, so it is 1.6% at peak powe
    * - Inside a partition
      - 0.6%
      - 0.159% (worst of the two rails)
-     - ``chan_route_8``, sign-off
+     - release 1.0 and ``chan_route_8`` (equal layout), sign-off
    * - Top, from the taps to the partition pins and the top's cells
      - 1.0%
-     - 0.26% ``VDD``, 0.25% ``VSS``
-     - ``top_route_9_eco6``, sign-off (top runs 8 and 9 read the same)
+     - 0.265% ``VDD``, 0.247% ``VSS``
+     - release 1.0, sign-off (``top_route_9_eco6`` and top runs 8 and 9 read 0.26% and 0.25%)
    * - Both together
      - 1.6%
      - 0.423%, the sum of the two levels' worst drops (``scripts/checks/ir_split.py``)
-     - ``chan_route_8`` and ``top_route_9_eco6``
+     - release 1.0 (``chan_route_8`` and ``top_route_9_eco6`` read the same)
 
 Both analyses are static and hold the supply ideal at the taps (the top) or at the partition's TopMetal1 pins (the partition). Package, bump and dynamic drop are not included.
 
@@ -328,7 +328,7 @@ The views are listed in :doc:`handoff_views`. They model the block as follows, a
 Sign-off state and release
 --------------------------
 
-Both levels pass sign-off (``chan_route_8``; ``top_route_9_eco6``), every project check passes on both final layouts, and ``signoff/pending`` is empty. Release 1.0 has not been made: it is ``make release`` (``make signoff`` from a clean checkout with an empty build folder, then ``signoff run --release`` for each level and ``make handoff``), and no such run has passed yet (``runs/release_rebuild.rst``). The first clean rebuild was stopped in ECO round 3 on four route shorts, whose cause is fixed. The third ran to the end: the partition passed sign-off, and the top failed routing, drc, lvs and parasitics on one clock net that ECO round 6's route had left in two pieces. The ECO fix stage now routes such nets again. On a trial of that round, the project's clock-tree check read four pins of the rebuilt top's tree over 150 ps at the typical corner (154 to 190 ps), so the ECO's clock step needs mending before the top is rebuilt for the release. Three of the four are mended in a trial of the changed round 6; the fourth, behind a net that detours round an SRAM, is not yet. The figures in these notes come from ``top_route_9_eco6``, which meets that limit. ``signoff run --release`` on the current build passed at both levels (``runs/release_bars_preview.txt``); that is not the release. Until it is, the views handed over come from the build that made the figures here (see :doc:`handoff_views`), not from a release.
+Release 1.0 is commit ea9a85b. ``make release THREADS=12`` in a clean clone gave SIGNOFF PASS at both levels (``utx_chan`` 31 checks, ``utx_top`` 32 checks), the project's own checks passed 9 of 9, ``signoff run --release`` gave SIGNOFF PASS at both levels, and ``make handoff`` wrote the views listed in :doc:`handoff_views`. ``signoff/pending`` is empty. The release's build folder was not empty: it kept the partition's flow stages and the top's base flow from an earlier rebuild that had made them from an empty folder, with no input of theirs changed since. Two rebuilds from empty folders made both equal byte for byte. ``runs/release_1_0.rst`` records the run, and ``runs/release_rebuild.rst`` the rebuilds before it.
 
 Margins to know of:
 
@@ -338,11 +338,11 @@ Margins to know of:
    * - Item
      - State
    * - Hold
-     - +0.041 ns at the top at fast (sign-off), +0.013 ns flat across both levels (inside a partition, at an SRAM's bit-mask input), +0.008 ns inside the partition alone (``chan_route_8``)
+     - +0.021 ns at the top at fast in the shift mode, +0.087 ns in func (release 1.0 sign-off); +0.013 ns flat across both levels (inside a partition, at an SRAM's bit-mask input); +0.008 ns inside the partition alone (release 1.0, equal to ``chan_route_8``)
    * - Setup
-     - +0.163 ns at the top at slow (sign-off), +0.164 ns flat
+     - +0.244 ns at the top at slow (release 1.0 sign-off), +0.244 ns flat
    * - Clock slew
-     - no clock-tree pin over 150 ps at the typical corner; up to 176 ps at slow, which the SDC does not limit
+     - no clock-tree pin over 150 ps at the typical corner (worst 138 ps); up to 173 ps at slow, which the SDC does not limit (release 1.0)
    * - Flat clock tree
-     - insertion 4.318 ns against 5.1 ns, skew 0.527 ns against 0.7 ns at slow
+     - insertion 4.295 ns against 5.1 ns, skew 0.508 ns against 0.7 ns at slow (release 1.0)
 

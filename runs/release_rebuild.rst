@@ -156,3 +156,8 @@ Round 6 and its fix stage were run again on the copy of rebuild 3's round 5, wit
    clock_tree PASS: insertion 4.295 ns (limit 5.1), skew 0.508 ns (limit 0.7) over 18001 clock pins, 0 unclocked, latest at u_scheduler.g_channel[1].fraction[1]$_DFFE_PP_/CLK; clock slew worst 173 ps at clock_sram_u_queue1.u_sram.u_macro/A (func slow), 0 pin slews over 150 ps in 0 of 3 judged sessions (53 s)
 
 ``clock_slew_2112938/A`` reads 52 ps at typical (154 ps before), and the new repeater's input reads 52 ps. The worst tree pin at typical is now ``clkbuf_leaf_6_clock_top_net/A`` at 138 ps. The branch behind the new repeater gained one stage, since no pad stood behind ``clock_slew_2112938``. Skew went from 0.495 to 0.508 ns. The release build started from ea9a85b.
+
+Release 1.0, commit ea9a85b
+---------------------------
+
+The clone was moved to ea9a85b, and ``make release THREADS=12`` started again at 01:21 UTC on 26 December. All six ECO rounds were redone, since their keys had changed. Round 6 equals the trial above byte for byte. Both levels passed sign-off, and the release went on to its bars and the hand-off views. The run is recorded in ``runs/release_1_0.rst``.

@@ -166,3 +166,13 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 2 (Metal2 area, the open net's stubs)
      - see release_rebuild.rst
      - 429,254
+   * - release 1.0
+     - both
+     - ``make release`` at ea9a85b: partition (equal to chan_route_8) and top after six ECO rounds, SIGNOFF PASS at both levels; own checks 9 of 9; release bars SIGNOFF PASS at both levels; hand-off views built (release_1_0.rst)
+     - +0.2435 (top sign-off); +0.381 (partition)
+     - 0
+     - +0.0206 (top sign-off, shift); +0.008 (partition)
+     - 0
+     - 0
+     - 21,455 (top, placed)
+     - 429,407

@@ -2,28 +2,28 @@
 
 Giulianova-UTX is the four-channel upstream burst modulator of a DOCSIS 3.0 cable modem SoC. It takes bursts from the MAC on AXI4-Stream into four burst queues, releases each burst on its granted minislot from a 32-bit timestamp, modulates it on its channel (QAM mapper up to 64-QAM, synchronous-CDMA spreader, 24-tap complex pre-equalizer, root-raised-cosine shaping interpolator, fixed interpolator and NCO), sums the four channels, saturates the sum to 12 bits and hands it to the DAC at 102.4 Msps through a small FIFO. It is built in IHP SG13G2 at 133.12 MHz as two levels: the channel partition `utx_chan`, hardened once and placed four times, and the top `utx_top`.
 
-![Merged GDS of the top with the four partitions along the north edge (top_route_9_eco6, fill and the metals above Metal4 hidden)](runs/top_route_9_eco6_layout.png)
+![Merged GDS of the top with the four partitions along the north edge (release 1.0, fill and the metals above Metal4 hidden)](runs/release_1_0_layout.png)
 
-Both levels pass sign-off on the current build. The partition `utx_chan` is signed off at its 52% outline (SIGNOFF PASS, chan_route_8). The top `utx_top` is signed off on top_route_9 after six scripted ECO rounds on its routed database (top_route_9_eco6, SIGNOFF PASS, 31 checks), and the project's own checks pass on both final layouts (9 of 9 checks, and 20 of 20 of their planted faults caught). `signoff/pending` is empty. Release 1.0 is not made. It is `make release` from a clean checkout with an empty build folder (`runs/release_rebuild.rst`). Three such rebuilds have run. Each reproduced the partition exactly (chan_route_8), and the first and third also the top's base layout (top_route_9). The first stopped on four shorts in ECO round 3, whose cause, a clock repeater placed across an SRAM from its load, is fixed. The third rebuild ran every stage: the partition passed sign-off (SIGNOFF PASS, 31 checks), and the top failed it (SIGNOFF FAIL, 28 checks passed). All four failed checks (routing, drc, lvs, parasitics) came from one clock net that round 6's detailed route left in two pieces while it reported no violation. The ECO fix stage now finds nets in pieces and routes them again (`flow/utx_top/route_opens.py`, commit c3eaa34). A trial of round 6 with that fix routed clean. The project's clock-tree check then read four tree pins of the rebuilt top at 154 to 190 ps at the typical corner, over the 150 ps limit that top_route_9_eco6 meets. Three were loads of one repeater that drove 983 um of wire. Round 6 now gives each group of those loads its own repeater, and a trial of that round at the release's 12 threads left none of them over the limit (commit a043a35). The fourth, `clock_slew_2112938/A` at 154 ps, is at the end of a net that detours 831 um round an SRAM. It still needs a repeater on the detour, and then the top must be rebuilt from its first ECO round, before the release. No sign-off of a rebuilt top has passed yet. On the current build, `signoff run --release` passed at both levels (SIGNOFF PASS, `runs/release_bars_preview.txt`); that run is not the release. The figures below come from commit 8130b95 and the build that its flow scripts made; the ECO rounds are described in `runs/top_route_9_eco.rst`, and every run in `runs/`.
+Release 1.0 is commit ea9a85b. `make release THREADS=12` in a clean clone of that commit gave SIGNOFF PASS for the partition `utx_chan` (31 checks) and for the top `utx_top` (32 checks). The project's own checks passed 9 of 9, `signoff run --release` gave SIGNOFF PASS at both levels, and `make handoff` wrote the 72 hand-off views (`runs/release_1_0.rst`, closing lines in `runs/release_1_0_signoff.txt`). `signoff/pending` is empty. The build folder was not empty: it kept the partition's flow stages and the top's base flow from release rebuild 3, which had made them from an empty folder at 5b04094; no input of theirs changed between that commit and ea9a85b. Two rebuilds from empty folders made both byte for byte equal to chan_route_8 and top_route_9 (`runs/release_rebuild.rst`). The released top is top run 9's base layout after six scripted ECO rounds on its routed database, as ea9a85b's scripts make them. The rounds are described in `runs/top_route_9_eco.rst`, and the rebuilds that mended the last of them in `runs/release_rebuild.rst`. It differs from the earlier signed-off top_route_9_eco6 (commit 8130b95) in its ECO cells and routes. The figures below come from the release build unless a row names another run; the partition's layout equals chan_route_8. Every run is in `runs/`. Nothing is open in sign-off; the margins and weaknesses that remain (thin hold margins, the ECO's six rounds, and the items of the design listed in `doc/interface.rst` and `doc/handoff_views.rst`) are listed in `runs/release_1_0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 7.512 ns at slow, 1.08 V, 125 C, 5% OCV, 225 ps uncertainty | setup +0.381 ns (slow), hold +0.008 ns (fast), every mode and corner | chan_route_8, sign-off |
-| Core clock, top | as above | setup +0.163 ns (slow), hold +0.041 ns (fast), every mode and corner | top_route_9_eco6, sign-off |
+| Core clock, partition | 7.512 ns at slow, 1.08 V, 125 C, 5% OCV, 225 ps uncertainty | setup +0.381 ns (slow), hold +0.008 ns (fast), every mode and corner | release 1.0 sign-off (layout equal to chan_route_8) |
+| Core clock, top | as above | setup +0.244 ns (slow), hold +0.021 ns (fast, shift mode), every mode and corner | release 1.0 sign-off |
 | Throughput | one chip every 26 cycles, 10 samples every 13 cycles | 26.0 and 13.0 (worst channel, sustained run) | testbench `+test=workload` |
 | Testbench | self-checking, bit-exact against the reference model | 12 of 12 runs pass; coverage 99.2% lines, 98.8% branches; mutants 27 of 30 and 20 of 20 at the top, 28 of 30 and 16 of 20 in the partition | `make bench`, chan_route_8 |
-| Planted faults | every hazard of the design review caught | 13 of 13 at the top, 7 of 7 in the partition; 8 of 8 in the partition with the later fault `sample_data_lags_valid` | top_route_9_eco6 and chan_route_8 sign-off; release rebuild 1's partition sign-off (equal layout) |
+| Planted faults | every hazard of the design review caught | 13 of 13 at the top, 8 of 8 in the partition | release 1.0 sign-off |
 | Partition utilization | 52% | 52.7% of the core less SRAMs and hard halos, fill and decap aside (`scripts/check_floorplan.py --utilization`) | chan_route_8 |
-| Die | at most 1,280,000 um2 (partition) and 7,320,000 um2 (top), 1.5:1 and 2:1 | partition 922.56 x 1383.48 um (1,276,343 um2), top 3820.32 x 1910.16 um (7,297,322 um2); both goals pass in sign-off | chan_route_8, top_route_9_eco6 |
-| Partition clock | tree within 1.8 ns | latency 1.46 ns, skew 0.34 ns, clock slew 52 ps | chan_route_8, sign-off |
-| Flat clock tree | insertion at most 5.1 ns, skew at most 0.7 ns, clock-tree pins at most 150 ps at typical | insertion 4.318 ns, skew 0.527 ns over 18,001 clock pins (slow); no pin over 150 ps at typical (worst 176 ps at slow, reported) | `scripts/checks/clock_tree.py` on top_route_9_eco6 |
-| Flat timing | setup and hold flat across both levels | setup +0.164 ns, hold +0.013 ns over func, shift and bist at slow and fast | `scripts/checks/flat_timing.py` on top_route_9_eco6 |
-| Static IR drop | 0.6% in the partition, 1.0% at the top, 1.6% in all | partition 0.159%; top 0.26% (VDD) and 0.25% (VSS); 0.423% together (`scripts/checks/ir_split.py`) | chan_route_8, top_route_9_eco6 sign-off |
-| Spare cells | within 150 um of every cell | no cell out of reach: 0 of 30,863 in the partition, 0 of 19,711 at the top, 0 of 143,163 flat | `scripts/checks/spares.py` on chan_route_8 and top_route_9_eco6 |
-| Decap | in every row gap that fits one | partition: 0 of 10,057 gaps without decap; top: 0 of 8,161 | `scripts/checks/decap.py` on chan_route_8 and top_route_9_eco6 |
-| Memory BIST on the final netlists | all 16 SRAMs tested, a stuck bit caught in each kind | 5782 cycles (43.4 us), clean run passes; stuck bits in a queue, a frame buffer and a coefficient RAM caught | `scripts/checks/mbist_netlist.py` on top_route_9_eco6 |
-| Scan | 11 chains shift on the final netlist | 11 of 11 top chains (17,338 flops), 2 of 2 partition chains (3,469 flops) | `scripts/checks/scan_shift.py` on top_route_9_eco6 |
-| DRC, LVS, antennas | zero on the filled GDS, partitions and top | partition and top: DRC 0, LVS clean, antennas 0 | chan_route_8, top_route_9_eco6 sign-off |
+| Die | at most 1,280,000 um2 (partition) and 7,320,000 um2 (top), 1.5:1 and 2:1 | partition 922.56 x 1383.48 um (1,276,343 um2), top 3820.32 x 1910.16 um (7,297,422 um2); both goals pass in sign-off | release 1.0 sign-off |
+| Partition clock | tree within 1.8 ns | latency 1.46 ns, skew 0.34 ns, clock slew 52 ps | release 1.0 sign-off |
+| Flat clock tree | insertion at most 5.1 ns, skew at most 0.7 ns, clock-tree pins at most 150 ps at typical | insertion 4.295 ns, skew 0.508 ns over 18,001 clock pins (slow); no pin over 150 ps at typical (worst 138 ps; worst 173 ps at slow, reported) | `scripts/checks/clock_tree.py` on release 1.0 |
+| Flat timing | setup and hold flat across both levels | setup +0.244 ns, hold +0.013 ns over func, shift and bist at slow and fast | `scripts/checks/flat_timing.py` on release 1.0 |
+| Static IR drop | 0.6% in the partition, 1.0% at the top, 1.6% in all | partition 0.159%; top 0.265% (VDD) and 0.247% (VSS); 0.423% together (`scripts/checks/ir_split.py`) | release 1.0 sign-off |
+| Spare cells | within 150 um of every cell | no cell out of reach: 0 of 30,863 in the partition, 0 of 19,886 at the top, 0 of 143,338 flat | `scripts/checks/spares.py` on release 1.0 |
+| Decap | in every row gap that fits one | partition: 0 of 10,057 gaps without decap; top: 0 of 8,149 | `scripts/checks/decap.py` on release 1.0 |
+| Memory BIST on the final netlists | all 16 SRAMs tested, a stuck bit caught in each kind | 5782 cycles (43.4 us), clean run passes; stuck bits in a queue, a frame buffer and a coefficient RAM caught | `scripts/checks/mbist_netlist.py` on release 1.0 |
+| Scan | 11 chains shift on the final netlist | 11 of 11 top chains (17,338 flops), 2 of 2 partition chains (3,469 flops) | `scripts/checks/scan_shift.py` on release 1.0 |
+| DRC, LVS, antennas | zero on the filled GDS, partitions and top | partition and top: DRC 0, LVS clean, antennas 0 | release 1.0 sign-off |
 
 ## RTL freeze
 
