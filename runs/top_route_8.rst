@@ -1,7 +1,7 @@
 Top on the refit partition (top_route_8)
 ========================================
 
-The top was rebuilt on chan_route_7's views at 3820.32 x 1910.16 um (7,297,322 um2, goal at most 7,320,000), with 8 threads, and its ECO round ran on chan_route_8's views, which differ from chan_route_7's in timing only (the abstracts' pins are the same). Pictures: ``top_route_8_layout.png`` (the merged GDS, made by ``scripts/layout_picture.py``), ``top_route_8_routed.png`` and ``top_route_8_clock.png`` (``flow/utx_top/pictures.tcl``).
+The top was rebuilt on chan_route_7's views at 3820.32 x 1910.16 um (7,297,422 um2, goal at most 7,320,000), with 8 threads, and its ECO round ran on chan_route_8's views, which differ from chan_route_7's in timing only (the abstracts' pins are the same). Pictures: ``top_route_8_layout.png`` (the merged GDS, made by ``scripts/layout_picture.py``), ``top_route_8_routed.png`` and ``top_route_8_clock.png`` (``flow/utx_top/pictures.tcl``).
 
 Global routing, three tries
 ---------------------------
