@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements for faults in normal operation, at limits, in error cases and across mode changes, and its budgets were recomputed. Each row gives a failing case that the plan had, its severity, the fix that the plan now carries, and the testbench run or flow run that covers it. Bench runs are named by their ``+test`` plusarg. Rows S1 to S5 come from a second reading of the plan after the first fixes. Row P1 was found by reading the RTL after release 1.0.
+The plan was read against the requirements for faults in normal operation, at limits, in error cases and across mode changes, and its budgets were recomputed. Each row gives a failing case, its severity, the fix that the plan now carries or the reason why there is none, and the testbench run or flow run that covers it. Bench runs are named by their ``+test`` plusarg. Rows S1 to S5 come from a second reading of the plan after the first fixes. Rows P1 to P7 come from a review of the first full pass, top run 7 and partition run 6, before release 1.0. Rows Q1 to Q6 come from a review of release 1.0 and its RTL. P5, Q5 and Q6 are open, and their rows give the reason.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,67 @@ The plan was read against the requirements for faults in normal operation, at li
      - The scheduler latches the whole offset at release and sends the fraction in the burst descriptor.
      - ``ranging``: offsets with a fraction set before traffic, then channel 3 moved from 2048.25 to 1.5 ticks while a burst is on air. That burst keeps 2048.25, the next one is released 1 tick earlier than with no offset and carries a fraction of 0.5, and both match the model sample for sample. Fault ``tdma_fraction_from_descriptor`` (``utx_chan``) plants it.
    * - P1
+     - The partition filled 47.7% of its core less SRAMs and hard halos against the specification's 52% (chan_route_6), so each of the four copies took about 9% more area than it needed.
+     - serious
+     - The partition was refit from chan_route_6's routed cell area, from 954.72 x 1432.62 um to 922.56 x 1383.48 um, and the top's outline followed. The die-area goals of both levels stand in the limits.
+     - chan_route_8 reads 52.7% by ``scripts/check_floorplan.py --utilization``. Release 1.0's sign-off passed both die-area goals, with the partition at 1,276,343 um2 and the top at 7,297,422 um2.
+   * - P2
+     - Top run 7 read a static IR drop of 1.59% on ``VDD`` against the top's share of 1.0%, worst in the middle of ``u_chan0``. Over the partition row the only north-to-south conductors were the partitions' 2.2 um TopMetal1 straps.
+     - serious
+     - The partition's TopMetal1 straps were widened to 8 um, a pair about every 96 um, and run to the partition's die edges. With that change alone, run 7's layout read 0.83%.
+     - Release 1.0's top sign-off ``ir`` read 0.265% on ``VDD`` and 0.247% on ``VSS``. ``scripts/checks/ir_split.py`` read 0.423% for both levels together against 1.6%.
+   * - P3
+     - Flat skew over every register was not measured on top run 7, and the top's own registers alone spread over 0.62 ns (3.50 to 4.12 ns at slow).
+     - serious
+     - The top's tree is balanced to the partitions' register arrival, their clock pin plus the partition view's maximum of 1.457 ns, within a window from 0.1 ns before to 0.15 ns after it. ``scripts/checks/clock_tree.py`` measures insertion and skew flat over both levels.
+     - ``scripts/checks/clock_tree.py`` on release 1.0 read an insertion delay of 4.295 ns and a skew of 0.508 ns over 18,001 clock pins at slow.
+   * - P4
+     - After top run 7's ECO, 14 clock pins behind one clock gate read up to 297 ps of slew at typical against 150 ps.
+     - serious
+     - A clock gate that drives registers directly gets a buffer beside it, and a leaf net with a load more than 150 um from its driver puts its loads behind buffers at the centres of their groups. From ECO round 3 on, the clock step repairs every clock net with a load over 0.18 ns at slow.
+     - Release 1.0's top sign-off passed ``clocks`` (30 of 30). ``scripts/checks/clock_tree.py`` found no tree pin over 150 ps at typical, with the worst at 138 ps.
+   * - P5
+     - Hold at fast was +0.013 ns in the partition (chan_route_6) and -0.005 ns at one endpoint of the top after top run 7's ECO reroute. Margins this thin can be lost to a reroute or to flat timing.
+     - minor
+     - Not fixed. The partition's hold margin was raised from 0.1 to 0.15 ns and the top's ECO repairs hold at the fast corner alone, yet release 1.0 still closed with thin margins. The partition's worst path is carried on as Q5.
+     - Release 1.0's sign-off and ``scripts/checks/flat_timing.py`` read hold at fast of +0.008 ns in the partition, +0.013 ns flat and +0.021 ns at the top in ``shift``. Open.
+   * - P6
+     - Top run 7 had its north TopMetal2 bar and taps about 95 um inside the north edge of the die.
+     - minor
+     - From top run 8 on, the north pair of bars runs along the core's north edge, 24.8 um and 40.8 um from the die edge, against 21.3 um and 37.3 um for the south pair. The taps sit on the bars.
+     - Release 1.0's top sign-off passed ``grid`` and ``ir`` on this grid. The bar positions are given in the plan (section Power grid) and the tap centres in the integration notes (section Power). No run record measures the taps' distance from the edge.
+   * - P7
+     - Two mutants in the BIST compare survived, because the design's bench runs the memory BIST only on good SRAMs.
+     - minor
+     - An extra bench runs ``utx_tb`` with SRAM models that force read bit 5 to 1 in the SRAMs that ``+stuck_srams`` names (test ``bist_stuck``). ``bist_fail`` must rise, and ``BIST_STATUS`` must name those SRAMs and no others.
+     - In strobe_mutants only ``test=bist_stuck,stuck_srams=0442`` catches mutants 19 and 101 of the top's draw, both in ``utx_chan_bist`` (plan, section Mutants). ``scripts/checks/mbist_netlist.py`` on release 1.0's final netlists caught stuck bits in a queue, a frame buffer and a coefficient RAM.
+   * - Q1
      - Judgement c reads the integer part of ``TIMING_OFFSET`` in phase c of the tick (the S-CDMA grid copy one cycle earlier), and the release takes the fraction in phase 8. A write that landed between them released the burst on the old integer part with the new fraction, or, where the new integer part released it in that tick, dropped it as late at the next judgement. Ranging software writes offsets while bursts flow and cannot see the tick phase.
      - serious
      - The register block takes a ``TIMING_OFFSET`` write only at the end of phase 9 or 10, after the tick's judgements, so every judgement reads one whole offset. The window is a register beside the register block, and the write's response can come up to 12 core cycles later. Release 1.1 makes the fix in metal only, on spare cells (``runs/eco_offset.rst``).
      - ``offset`` in the run ``ranging+offset`` (26 writes on each of channels 3 and 0, one cycle later against the release tick in each step, each moving ``Oi`` by one tick and changing ``Of``) and the assertion in ``utx_timestamp_checks``. Both fail on release 1.0's RTL (``runs/offset_case.rst``).
+   * - Q2
+     - Surviving mutants named cases that the bench lacked: a TDMA underrun followed by another burst on the channel (mutant 90 of the partition's draw), an S-CDMA burst past position K x 128 with another burst of the frame behind it (mutant 107), a write with strobes 1110 (mutant 12 of the top's draw), and CIC saturation just above negative full scale (mutant 6). A design bug at those places would have survived as well.
+     - serious
+     - The cases ``underrun`` and ``overflow`` on channel 0 run after ``late`` and ``unfinished`` in the runs ``late+underrun`` and ``unfinished+overflow``. ``ports`` writes each pattern with one strobe low. The draw and the design are unchanged. Mutant 6 has no case, because no input reaches it. The fixed interpolator's output stays within +-2744, far inside both the bound at -8192 and the mutated one at -7680.
+     - strobe_mutants caught 27 of 30 and 20 of 20 at the top, and 26 of 30 and 19 of 20 by the design's bench alone. strobe_mutants_chan caught 28 of 30 and 18 of 20 (``runs/mutant_cases.rst``, plan section Mutants).
+   * - Q3
+     - Release 1.0's top Liberty had no arc on any of the 106 ``s_axil_*`` ports, because ``axil_clk`` is generated inside the block and has no port. An integrator could not time the configuration port from the model.
+     - minor
+     - The top's models are written from a ``views`` mode without ``axil_clk``, so the AXI4-Lite arcs are related to ``clk``. The integrator adds multicycle paths of 2 for setup and 1 for hold, as ``doc/handoff_views.rst`` (section AXI4-Lite arcs) gives them.
+     - ``make handoff`` at b9878b6 on release 1.0's layouts, with ``scripts/handoff/check_arcs.py`` on each model, found 98 ports with arcs on ``clk`` and the 8 unconnected or tied ones without. The model's AXI4-Lite slacks were within 0.035 ns at slow of the netlist's without OCV (``runs/handoff_axil_arcs.rst``).
+   * - Q4
+     - Release 1.0 was built in a kept build folder, and ``runs/signoff.csv`` holds top_route_9_eco6's figures. A stage whose output no longer follows from its inputs would pass unseen.
+     - minor
+     - Release 1.1 is built by ``make release`` from an empty build folder in a fresh clone, and each level's ``signoff run --release --record`` renews ``runs/signoff.csv`` from that build.
+     - Release 1.1's ``make release``, recorded in ``runs/release_1_1.rst``.
+   * - Q5
+     - The partition's hold at fast is +0.008 ns, on frame buffer 0's byte-mask input ``A_BM[50]``, which the flow's hold repair did not reach in chan_route_8 for a cause not found. The flow's fast corner reads the SRAM view at -55 C, and which SRAM view sign-off reads at fast was not checked, so the two can disagree on that pin.
+     - minor
+     - Not fixed in release 1.1. That release is a metal-only change, which must leave the partition and the top's base layout as release 1.0 built them (``scripts/check_base.py``). The item stays open until the partition is next rebuilt, when the flow's fast SRAM view is to be aligned with sign-off's.
+     - Partition sign-off hold at fast, +0.008 ns in release 1.0. Open.
+   * - Q6
+     - The top closes only after six scripted ECO rounds, each mending what the one before left, because the base flow's tree does not route round the queue SRAMs. A derivative outline would need new rounds by hand.
+     - minor
+     - Not fixed in release 1.1, for the reason given in Q5. The item stays open until the top is next rebuilt, when the clock step's detour and trunk repeaters are to be folded into the base flow.
+     - A top base flow that closes with at most one ECO round. Open.

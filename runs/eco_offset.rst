@@ -1,7 +1,7 @@
 Release 1.1 fix: the TIMING_OFFSET write window on spare cells (eco_offset)
 ===========================================================================
 
-Release 1.0 took a ``TIMING_OFFSET`` write in any phase of the tick. Channel c's judgement reads the integer part in phase c and the release takes the fraction in phase 8, so a write between them released a burst on the old integer part with the new fraction, or dropped it as late (``doc/design_review.rst``, row P1, and the bench case ``offset`` in ``runs/offset_case.rst``). The RTL now holds such a write until phases 9 and 10 of the tick (``rtl/utx_regs.sv``, ``rtl/utx_scheduler.sv``, commits 59e12ad and 6dfd12c), and ``doc/interface.rst`` states the rule.
+Release 1.0 took a ``TIMING_OFFSET`` write in any phase of the tick. Channel c's judgement reads the integer part in phase c and the release takes the fraction in phase 8, so a write between them released a burst on the old integer part with the new fraction, or dropped it as late (``doc/design_review.rst``, row Q1, and the bench case ``offset`` in ``runs/offset_case.rst``). The RTL now holds such a write until phases 9 and 10 of the tick (``rtl/utx_regs.sv``, ``rtl/utx_scheduler.sv``, commits 59e12ad and 6dfd12c), and ``doc/interface.rst`` states the rule.
 
 The fix is made in metal only on release 1.0's final top, round 6 of the ECO rounds, as the stage ``make top-offset`` (``flow/utx_top/eco_offset.tcl``, variant ``eco_offset``), which ``make top`` runs after round 6. The stage rewires spare cells that the top was built with and routes again only the nets whose pins changed. Every cell keeps its place, the partition is not touched, and ``scripts/check_base.py`` compares the partition and round 6 with release 1.0's before a release signs the fix off. The trial below ran in the main build, whose partition and round 6 are copies of release 1.0's build (``check_base.py``: 13 of 13 files equal).
 

@@ -1,7 +1,7 @@
 TIMING_OFFSET case on release 1.0 and on the fix
 =================================================
 
-Release 1.0 read the integer part of ``TIMING_OFFSET`` for judgement c in phase c of the tick and the fraction in phase 8, so a write between the two split the offset. Commit 59e12ad holds such a write in the register block until the end of phase 8 to 11 (design review row P1). The case ``offset`` and the assertion in ``utx_timestamp_checks`` test the fix. Both were run on release 1.0's RTL and on the fixed RTL.
+Release 1.0 read the integer part of ``TIMING_OFFSET`` for judgement c in phase c of the tick and the fraction in phase 8, so a write between the two split the offset. Commit 59e12ad holds such a write in the register block until the end of phase 8 to 11 (design review row Q1). The case ``offset`` and the assertion in ``utx_timestamp_checks`` test the fix. Both were run on release 1.0's RTL and on the fixed RTL.
 
 The case
 --------
