@@ -33,7 +33,7 @@ CORNERS_ONE_BY_ONE = fast typ slow
 
 .PHONY: all ci ci-function ci-flow tables cases model-test bench bench-chan \
 	chan-place chan-early-views early-chan top-synth early-top \
-	chan views top-base top-eco top-eco-fix top-eco2 top-eco2-fix top-eco3 top-eco3-fix top-eco4 top-eco4-fix top-eco5 top-eco5-fix top-eco6 top-eco6-fix top-offset top-resynth top signoff signoff-chan signoff-top release release-chan release-top bench-extra own-checks own-checks-faults clean
+	chan views top-base top-eco top-eco-fix top-eco2 top-eco2-fix top-eco3 top-eco3-fix top-eco4 top-eco4-fix top-eco5 top-eco5-fix top-eco6 top-eco6-fix top-offset top-resynth top signoff signoff-chan signoff-top release release-chan release-chan-record release-top release-top-record bench-extra own-checks own-checks-faults clean
 
 all: views top
 
@@ -286,22 +286,31 @@ signoff:
 	$(SIGNOFF) run signoff/utx_top.toml -j $(THREADS)
 	$(MAKE) own-checks
 
-# Release: every level built from a clean checkout and judged once, against the release bars, with
-# its figures written to runs/signoff.csv; then the own checks and the hand-off views side by side.
-# The partition's run goes beside the top's flow, and the top's run waits for it, because both
-# write the same record. Release 1.1 is a metal-only fix, so the partition and the top's round 6
-# must first equal release 1.0's (scripts/check_base.py, runs/release_1_0_base.sha256).
+# Release: every level built from a clean checkout and judged against the release bars. signoff
+# refuses --record in a release run, so each level has a recording run beside its release run, and
+# the release run compares its figures with runs/signoff.csv as committed. The partition's two runs
+# go beside the top's flow, and the top's wait for the partition's report, which their levels check
+# reads. Release 1.1 is a metal-only fix, so the partition and the top's round 6 must first equal
+# release 1.0's (scripts/check_base.py, runs/release_1_0_base.sha256).
+SIGNOFF_TOP_JOBS ?= 7
+
 release:
-	$(MAKE) -j2 top release-chan THREADS=$(THREADS)
+	$(MAKE) -j3 top release-chan release-chan-record THREADS=$(THREADS)
 	$(PYTHON) scripts/check_base.py
-	$(MAKE) release-top THREADS=$(THREADS)
+	$(MAKE) -j2 release-top release-top-record THREADS=$(THREADS)
 	$(MAKE) -j2 own-checks handoff THREADS=$(THREADS)
 
 release-chan: chan
-	$(SIGNOFF) run signoff/utx_chan.toml --release --record -j $(SIGNOFF_CHAN_JOBS) --out build/signoff/utx_chan
+	$(SIGNOFF) run signoff/utx_chan.toml --release -j $(SIGNOFF_CHAN_JOBS) --out build/signoff/utx_chan
+
+release-chan-record: chan
+	$(SIGNOFF) run signoff/utx_chan.toml --record -j $(SIGNOFF_CHAN_JOBS) --out build/signoff/utx_chan.record
 
 release-top:
-	$(SIGNOFF) run signoff/utx_top.toml --release --record -j $(THREADS) --out build/signoff/utx_top
+	$(SIGNOFF) run signoff/utx_top.toml --release -j $(SIGNOFF_TOP_JOBS) --out build/signoff/utx_top
+
+release-top-record:
+	$(SIGNOFF) run signoff/utx_top.toml --record -j $(SIGNOFF_TOP_JOBS) --out build/signoff/utx_top.record
 
 # Testbenches outside sign-off's bench: the DAC FIFO alone, and the top bench with the
 # latency checks bound in
