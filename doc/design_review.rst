@@ -155,8 +155,8 @@ The plan was read against the requirements for faults in normal operation, at li
    * - Q4
      - Release 1.0 was built in a kept build folder, and ``runs/signoff.csv`` holds top_route_9_eco6's figures. A stage whose output no longer follows from its inputs would pass unseen.
      - minor
-     - Release 1.1 is built by ``make release`` from an empty build folder in a fresh clone, and each level's ``signoff run --release --record`` renews ``runs/signoff.csv`` from that build.
-     - Release 1.1's ``make release``, recorded in ``runs/release_1_1.rst``.
+     - ``make release`` runs a recording run (``--record``) beside each level's release run, so that ``runs/signoff.csv`` is renewed from the release's own build. Partly open: release 1.1's sign-off ran in a build folder that held release 1.0's partition and top, and the rebuild from an empty folder was compared with it stage by stage.
+     - Release 1.1 (``runs/release_1_1.rst``): ``runs/signoff.csv`` written by the release build's recording runs. In a fresh clone the partition, the top's base and the ECO rounds rebuilt from empty were compared with release 1.0's files (``scripts/check_base.py``) as far as the session allowed.
    * - Q5
      - The partition's hold at fast is +0.008 ns, on frame buffer 0's byte-mask input ``A_BM[50]``, which the flow's hold repair did not reach in chan_route_8 for a cause not found. The flow's fast corner reads the SRAM view at -55 C, and which SRAM view sign-off reads at fast was not checked, so the two can disagree on that pin.
      - minor

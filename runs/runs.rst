@@ -206,5 +206,15 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - not run
      -
      -
+   * - release_1_1
+     - both
+     - release 1.1 at 51244e2 on release 1.0's partition and round 6 with the ``eco_offset`` stage: ``signoff run --release`` SIGNOFF PASS at both levels (31 and 33 checks, ``frozen``, ``equiv``, ``rtl``, ``levels``, ``record``), figures recorded by recording runs of the same build; own checks 8 of 9, spares a miss; rebuild from an empty folder in a fresh clone equal file for file; hand-off PASS (release_1_1.rst)
+     - +0.2435 (top sign-off); +0.381 (partition)
+     - 0
+     - +0.0198 (top sign-off, shift); +0.008 (partition)
+     - 0
+     - 0
+     - 21,455 (top, placed, none added)
+     - 429,407
 
 Testbench runs that decided something are recorded beside the flow runs: ``offset_case.rst`` (the ``TIMING_OFFSET`` case on release 1.0 and on the fix of 59e12ad).
