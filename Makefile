@@ -287,12 +287,16 @@ signoff:
 	$(MAKE) own-checks
 
 # Release: every level built from a clean checkout and judged against the release bars. signoff
-# refuses --record in a release run, so each level has a recording run beside its release run, and
-# the release run compares its figures with runs/signoff.csv as committed. The partition's two runs
-# go beside the top's flow, and the top's wait for the partition's report, which their levels check
-# reads. Release 1.1 is a metal-only fix, so the partition and the top's round 6 must first equal
-# release 1.0's (scripts/check_base.py, runs/release_1_0_base.sha256).
-SIGNOFF_TOP_JOBS ?= 7
+# refuses --record in a release run, so each level's release run has a recording run beside it, with
+# only the checks whose figures runs/signoff.csv holds. That run ends well before the release run,
+# whose record check then compares with the figures of the same build. A full second run of the top
+# beside its release run ran out of memory in release 1.1's build. The partition's runs go beside the
+# top's flow, and the top's wait for the partition's report, which their levels check reads. Release
+# 1.1 is a metal-only fix, so the partition and the top's round 6 must first equal release 1.0's
+# (scripts/check_base.py, runs/release_1_0_base.sha256).
+RECORD_CHECKS = bench,size,placement,routing,power,slack,constrained,exceptions
+SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_RECORD_JOBS ?= 4
 
 release:
 	$(MAKE) -j3 top release-chan release-chan-record THREADS=$(THREADS)
@@ -304,13 +308,15 @@ release-chan: chan
 	$(SIGNOFF) run signoff/utx_chan.toml --release -j $(SIGNOFF_CHAN_JOBS) --out build/signoff/utx_chan
 
 release-chan-record: chan
-	$(SIGNOFF) run signoff/utx_chan.toml --record -j $(SIGNOFF_CHAN_JOBS) --out build/signoff/utx_chan.record
+	$(SIGNOFF) run signoff/utx_chan.toml --record --only $(RECORD_CHECKS) -j $(SIGNOFF_CHAN_JOBS) \
+		--out build/signoff/utx_chan.record
 
 release-top:
 	$(SIGNOFF) run signoff/utx_top.toml --release -j $(SIGNOFF_TOP_JOBS) --out build/signoff/utx_top
 
 release-top-record:
-	$(SIGNOFF) run signoff/utx_top.toml --record -j $(SIGNOFF_TOP_JOBS) --out build/signoff/utx_top.record
+	$(SIGNOFF) run signoff/utx_top.toml --record --only $(RECORD_CHECKS) -j $(SIGNOFF_RECORD_JOBS) \
+		--out build/signoff/utx_top.record
 
 # Testbenches outside sign-off's bench: the DAC FIFO alone, and the top bench with the
 # latency checks bound in

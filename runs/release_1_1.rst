@@ -14,7 +14,7 @@ The first attempt was ``make release THREADS=12`` at 74b8160, in a fresh clone w
 
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-Commit 51244e2 gives each level a recording run (``--record``) beside its release run. With the recording runs added, the whole release from an empty folder takes about 6 hours, more than a session has left once the work has landed. The remaining stages were therefore run at 51244e2 in the main checkout, on the build folder that holds release 1.0's partition and top flow. In the fresh clone the top was rebuilt from empty beside them, for comparison.
+Commit 51244e2 gives each level a recording run (``--record``) beside its release run. With the recording runs added, the whole release from an empty folder takes about 6 hours, more than a session has left once the work has landed. A later change of the Makefile limits each recording run to the checks whose figures are recorded, as the top's second recording run below did, which should bring a release from an empty folder to about 5 hours. The remaining stages were run at 51244e2 in the main checkout, on the build folder that holds release 1.0's partition and top flow. In the fresh clone the top was rebuilt from empty beside them, for comparison.
 
 In the main checkout:
 

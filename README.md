@@ -13,7 +13,7 @@ Changes from release 1.0: `rtl/utx_regs.sv`, `rtl/utx_scheduler.sv` and `rtl/utx
 Still open in release 1.1:
 
 - The spares check fails on the fixed layout (`signoff/pending`, key `spares`). 1,054 of the top's 19,905 cells have no complete spare group within 150 um, because the fix used cells of six groups (`runs/eco_offset.rst`).
-- A clean-folder `make release` has not run to its end (above). With a recording run beside each release run it takes about 6 hours.
+- A clean-folder `make release` has not run to its end (above). Its present form, with recording runs of the recorded figures' checks only, has not run at all.
 - The requirements ask that an ECO's RTL and test changes stand as a patch in `eco/`, applied by make to a copy, with the frozen design's RTL left as it is and a sign-off configuration of the ECO's own. Release 1.1 instead keeps the fixed RTL in `rtl/`, and release 1.0's three changed files in `rtl/release_1_0/` for the base flow, and signs the fix off with `signoff/utx_top.toml`.
 - The review's items P5 (thin hold margins), Q5 (partition hold at fast on a frame buffer's byte-mask input) and Q6 (six ECO rounds) stay open, because a metal-only fix leaves the partition and the top's base as they are (`doc/design_review.rst`).
 - The partition's timing views are written with the SDC read in the same session as the model, which makes their clock-to-output arcs at slow 0.023 to 0.092 ns larger than a separate session gives (`runs/handoff_axil_arcs.rst`). They stay as release 1.0 built them.
@@ -55,7 +55,7 @@ The project needs these tools on the path: `signoff` (the sign-off command insta
 | `make handoff` | Builds the hand-off views from the final databases into `build/handoff` (see `doc/handoff_views.rst`) |
 | `make bench-extra` | Runs the DAC FIFO testbench and the bench with the latency checks bound in |
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off and the project's own checks |
-| `make release` | Builds every level from a clean checkout, checks that the partition and round 6 equal release 1.0's (`scripts/check_base.py`), runs `signoff run --release` for each level beside a recording run (`--record`) that writes the level's figures to `runs/signoff.csv` (the partition's runs beside the top's flow), then the project's own checks and `make handoff`. The release runs compare with `runs/signoff.csv` as committed, so a layout whose figures moved needs `--record` first. From an empty folder it takes about 6 hours at `THREADS=12` |
+| `make release` | Builds every level from a clean checkout, checks that the partition and round 6 equal release 1.0's (`scripts/check_base.py`), runs `signoff run --release` for each level beside a recording run (`--record`, only the checks whose figures are recorded) that writes the level's figures to `runs/signoff.csv` (the partition's runs beside the top's flow), then the project's own checks and `make handoff`. From an empty folder it should take about 5 hours at `THREADS=12`, estimated from the stages' times in release 1.0 and release 1.1; it has not run end to end in this form |
 
 `build/` holds every result and is not committed. Layout runs repeat exactly only at one thread count, and `THREADS` defaults to the release's 12. Each ECO round of `make top` is skipped when it already ran on the same input database, scripts, settings and partition views (`flow/keyed_stage.sh`), and the partition's views are copied into `build/utx_chan/views` only where their content changed (`flow/copy_changed.sh`), so that an interrupted `make signoff` goes on from the first stage that had not finished.
 
