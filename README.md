@@ -12,7 +12,7 @@ Changes from release 1.0: `rtl/utx_regs.sv`, `rtl/utx_scheduler.sv` and `rtl/utx
 
 Still open in release 1.1:
 
-- The spares check fails on the fixed layout (`signoff/pending`, key `spares`). 1,054 of the top's 19,905 cells have no complete spare group within 150 um, because the fix used cells of six groups (`runs/eco_offset.rst`).
+- The spares check fails on the fixed layout (`signoff/pending`, key `spares`). 1,054 of the top's 19,905 cells have no complete spare group within 150 um, because the fix used cells of six groups (`runs/eco_offset.rst`). Since the project's own checks must pass as well, release 1.1 is not fully signed off until this is settled.
 - A clean-folder `make release` has not run to its end (above). Its present form, with recording runs of the recorded figures' checks only, has not run at all.
 - The requirements ask that an ECO's RTL and test changes stand as a patch in `eco/`, applied by make to a copy, with the frozen design's RTL left as it is and a sign-off configuration of the ECO's own. Release 1.1 instead keeps the fixed RTL in `rtl/`, and release 1.0's three changed files in `rtl/release_1_0/` for the base flow, and signs the fix off with `signoff/utx_top.toml`.
 - The review's items P5 (thin hold margins), Q5 (partition hold at fast on a frame buffer's byte-mask input) and Q6 (six ECO rounds) stay open, because a metal-only fix leaves the partition and the top's base as they are (`doc/design_review.rst`).
