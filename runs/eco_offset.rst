@@ -159,3 +159,5 @@ What was not run
 ----------------
 
 The trial ran in the main build, with release 1.0's partition and round 6 copied in. ``make release`` from an empty build, which rebuilds the partition, the top and the six rounds before this stage, compares them with release 1.0's (``scripts/check_base.py``) and runs each level's sign-off once with the release bars and ``--record``, has not run with this stage. No full sign-off of the top ran on the final bench, and the top's ``record`` check stays failed until a run with ``--record``.
+
+Release 1.1's runs (``runs/release_1_1.rst``) later signed the stage off on the final RTL and bench, with the release bars at both levels and the figures recorded, and a rebuild from an empty folder gave the same files.
