@@ -33,7 +33,7 @@ CORNERS_ONE_BY_ONE = fast typ slow
 
 .PHONY: all ci ci-function ci-flow tables cases model-test bench bench-chan \
 	chan-place chan-early-views early-chan top-synth early-top \
-	chan views top-base top-eco top-eco-fix top-eco2 top-eco2-fix top-eco3 top-eco3-fix top-eco4 top-eco4-fix top-eco5 top-eco5-fix top-eco6 top-eco6-fix top-offset top-resynth top signoff signoff-chan signoff-top release release-chan release-chan-record release-top release-top-record bench-extra own-checks own-checks-faults clean
+	eco-offset-rtl bench-offset chan views top-base top-eco top-eco-fix top-eco2 top-eco2-fix top-eco3 top-eco3-fix top-eco4 top-eco4-fix top-eco5 top-eco5-fix top-eco6 top-eco6-fix top-offset top-resynth top signoff signoff-chan signoff-top signoff-frozen release release-chan release-chan-record release-top release-top-record bench-extra own-checks own-checks-faults clean
 
 all: views top
 
@@ -48,9 +48,23 @@ cases:
 model-test:
 	$(PYTHON) model/test_model.py
 
-# Function checks on the RTL
+# Release 1.1's ECO (eco/offset): the frozen design's RTL stays in rtl/ as release 1.0 has it, and the
+# ECO's patch is applied with no fuzz to copies of the files that it names, in build/eco/offset, which
+# designs/utx_top-offset.json reads. A copy is rewritten only where its content changes.
+ECO_OFFSET_PATCH = eco/offset/rtl.patch
+ECO_OFFSET_COPY = build/eco/offset
+
+eco-offset-rtl:
+	bash eco/apply.sh $(ECO_OFFSET_PATCH) $(ECO_OFFSET_COPY)
+
+# Function checks on the RTL: the frozen design (release 1.0's RTL), and release 1.1's, whose bench adds
+# the offset case and which is also judged for coverage and mutants
 bench:
-	$(SIGNOFF) run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/utx_top.function
+	$(SIGNOFF) run signoff/utx_top.toml --only lock,design,bench -j 4 --out build/signoff/utx_top.function
+
+bench-offset: eco-offset-rtl
+	$(SIGNOFF) run signoff/utx_top-offset.toml --only lock,design,bench,coverage,mutants -j 4 \
+		--out build/signoff/utx_top-offset.function
 
 bench-chan:
 	$(SIGNOFF) run signoff/utx_chan.toml --only lock,design,bench -j 4 --out build/signoff/utx_chan.function
@@ -75,12 +89,13 @@ early-chan: chan-place
 top-synth:
 	$(ORFS_TOP) synth
 
-early-top: chan-early-views
+early-top: chan-early-views eco-offset-rtl
 	$(ORFS_TOP_VARIANT)=resynth synth
-	$(SIGNOFF) run signoff/utx_top.toml --early $(TOP_RESYNTH_RESULTS)/1_2_yosys.v --out build/signoff/utx_top.early
+	$(SIGNOFF) run signoff/utx_top-offset.toml --early $(TOP_RESYNTH_RESULTS)/1_2_yosys.v \
+		--out build/signoff/utx_top-offset.early
 
 # The test command of CI: function checks, then the flow checks
-ci-function: model-test bench bench-chan
+ci-function: model-test bench bench-offset bench-chan
 
 ci-flow: early-chan early-top
 
@@ -140,6 +155,7 @@ top: top-base
 	$(call eco_round,top-eco4,$(TOP_ECO3_RESULTS)/6_final.odb)
 	$(call eco_round,top-eco5,$(TOP_ECO4_RESULTS)/6_final.odb)
 	$(call eco_round,top-eco6,$(TOP_ECO5_RESULTS)/6_final.odb)
+	$(MAKE) eco-offset-rtl
 	bash flow/keyed_stage.sh build/utx_top/keys/top-offset.key $(TOP_ECO6_RESULTS)/6_final.odb $(ECO_ROUND_INPUTS) \
 		$(TOP_DESIGN_RTL) -- $(MAKE) -j1 top-offset top-resynth THREADS=$(THREADS)
 
@@ -240,10 +256,12 @@ top-eco6:
 top-eco6-fix:
 	$(call eco_fix,$(TOP_ECO6_RESULTS),eco6)
 
-# Functional fix of release 1.1 on round 6's layout, in metal only (flow/utx_top/eco_offset.tcl):
-# a TIMING_OFFSET write waits for phases 8 to 11 of the tick. Spare cells of three groups are
-# rewired and only the nets that they touch are routed again; every cell keeps its place.
-TOP_DESIGN_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/utx_top.json"))["files"]))')
+# Release 1.1's functional fix on round 6's layout, in metal only (flow/utx_top/eco_offset.tcl): the
+# layout side of eco/offset/rtl.patch. A TIMING_OFFSET write waits for phases 9 and 10 of the tick.
+# Spare cells are rewired and only the nets that they touch are routed again; every cell keeps its
+# place. The stage and the netlist of the patched RTL (top-resynth) run again when the patch, the
+# patched files or the round's inputs change.
+TOP_DESIGN_RTL = $(ECO_OFFSET_PATCH) $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/utx_top-offset.json"))["files"]))')
 FIX_SETTINGS = $(ECO_SETTINGS) ECO_INPUT=$(PROJECT)/$(TOP_ECO6_RESULTS)/6_final.odb \
 	ECO_OUTPUT=$(PROJECT)/$(TOP_FIX_RESULTS) ECO_REPORTS=$(PROJECT)/$(TOP_REPORTS)/eco_offset \
 	FILL_CONFIG=$(PROJECT)/$(TOP_FIX_RESULTS)/fill_top.json
@@ -267,8 +285,8 @@ top-offset:
 	cat $(TOP_REPORTS)/eco_offset/eco.rpt
 	$(ORFS_TOP_VARIANT)=eco_offset do-6_report do-gds
 
-# The current RTL's netlist, which sign-off's equiv compares with the fixed layout
-top-resynth:
+# The patched RTL's netlist, which sign-off's equiv compares with the fixed layout
+top-resynth: eco-offset-rtl
 	$(ORFS_TOP_VARIANT)=resynth synth
 
 # Sign-off of every level from a clean checkout. The partition's sign-off runs beside the top's
@@ -278,12 +296,17 @@ SIGNOFF_CHAN_JOBS ?= 3
 signoff-chan: chan
 	$(SIGNOFF) run signoff/utx_chan.toml -j $(SIGNOFF_CHAN_JOBS)
 
+# The top's final layout is release 1.1's ECO, judged by its own configuration. signoff-frozen judges
+# the frozen design, release 1.0's layout, by the top's.
 signoff-top: top signoff-chan
-	$(SIGNOFF) run signoff/utx_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/utx_top-offset.toml -j $(THREADS) --out build/signoff/utx_top-offset
+
+signoff-frozen: top signoff-chan
+	$(SIGNOFF) run signoff/utx_top.toml -j $(THREADS) --out build/signoff/utx_top
 
 signoff:
 	$(MAKE) -j2 top signoff-chan THREADS=$(THREADS)
-	$(SIGNOFF) run signoff/utx_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/utx_top-offset.toml -j $(THREADS) --out build/signoff/utx_top-offset
 	$(MAKE) own-checks
 
 # Release: every level built from a clean checkout and judged against the release bars. signoff
@@ -312,20 +335,20 @@ release-chan-record: chan
 		--out build/signoff/utx_chan.record
 
 release-top:
-	$(SIGNOFF) run signoff/utx_top.toml --release -j $(SIGNOFF_TOP_JOBS) --out build/signoff/utx_top
+	$(SIGNOFF) run signoff/utx_top-offset.toml --release -j $(SIGNOFF_TOP_JOBS) --out build/signoff/utx_top-offset
 
 release-top-record:
-	$(SIGNOFF) run signoff/utx_top.toml --record --only $(RECORD_CHECKS) -j $(SIGNOFF_RECORD_JOBS) \
-		--out build/signoff/utx_top.record
+	$(SIGNOFF) run signoff/utx_top-offset.toml --record --only $(RECORD_CHECKS) -j $(SIGNOFF_RECORD_JOBS) \
+		--out build/signoff/utx_top-offset.record
 
-# Testbenches outside sign-off's bench: the DAC FIFO alone, and the top bench with the
-# latency checks bound in
-bench-extra:
+# Testbenches outside sign-off's bench: the DAC FIFO alone, and the top bench of release 1.1's RTL with
+# the latency checks bound in
+bench-extra: eco-offset-rtl
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir build/dac_fifo_tb \
 		--top-module utx_dac_fifo_tb tb/utx_tb_sync2_model.sv tb/utx_dac_fifo_tb.sv rtl/utx_dac_fifo.sv
 	build/dac_fifo_tb/Vutx_dac_fifo_tb | tee build/dac_fifo_tb/run.log
 	grep -q "^BENCH PASS" build/dac_fifo_tb/run.log
-	bash tb/run_latency_checks.sh build/latency_checks
+	bash tb/run_latency_checks.sh build/latency_checks designs/utx_top-offset.json
 
 own-checks: bench-extra
 	bash scripts/checks/run_all.sh
@@ -334,7 +357,7 @@ own-checks-faults:
 	bash scripts/checks/run_all.sh --faults
 
 clean:
-	rm -rf build/utx_chan build/utx_top build/signoff build/checks
+	rm -rf build/utx_chan build/utx_top build/signoff build/checks build/eco
 
 # Hand-off views from the final databases, which must already exist
 HANDOFF_CHAN_RESULTS ?= $(CHAN_RESULTS)

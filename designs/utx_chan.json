@@ -62,7 +62,7 @@
     "instance": "dut.u_chan0",
     "plusargs": [
       "+test=workload",
-      "+test=ranging+offset",
+      "+test=ranging",
       "+test=late+underrun",
       "+test=frames",
       "+test=unfinished+overflow",

@@ -73,7 +73,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ranging+offset",
+      "+test=ranging",
       "+test=late+underrun",
       "+test=frames",
       "+test=unfinished+overflow",

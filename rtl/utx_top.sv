@@ -52,7 +52,6 @@ module utx_top (
   logic              fifo_read_rst_n;
   logic              axil_clk;
   logic              axil_phase_core;
-  logic              offset_write_open;
 
   logic [3:0]        queue_write;
   logic [3:0]        queue_write_zero;
@@ -280,8 +279,7 @@ module utx_top (
     .bi_valid      (port_bi_valid),
     .bi_ready      (chan_bi_ready),
     .late_event    (late_event),
-    .late_count    (late_count),
-    .offset_write_open (offset_write_open)
+    .late_count    (late_count)
   );
 
   // Serve the register bus
@@ -290,7 +288,6 @@ module utx_top (
     .axil_clk        (axil_clk),
     .rst_n           (core_rst_n),
     .axil_phase_core (axil_phase_core),
-    .offset_write_open (offset_write_open),
     .s_axil_awaddr   (s_axil_awaddr),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),

@@ -1,24 +1,19 @@
-# utx_top sign-off configuration
+# utx_top sign-off configuration: the frozen design, release 1.0
 include = "signoff/utx_top.limits.toml"
 design = "designs/utx_top.json"
 patience = 4
 
-# The top's final layout is release 1.1's metal-only fix on round 6 (make top); -D eco=eco6 judges
-# release 1.0's layout, against the netlist of release 1.0's RTL (-D synth=base), and an earlier round likewise
+# Release 1.0's layout is the last ECO round's on the base layout (make top); -D eco=eco2 judges an
+# earlier round. Release 1.1's functional fix on it has a configuration of its own,
+# signoff/utx_top-offset.toml. This design's bench leaves out the offset case, which fails on
+# release 1.0's RTL (runs/release_1_1.rst).
 [vars]
-eco = "eco_offset"
-synth = "resynth"
+eco = "eco6"
 
 [files]
-synth = "build/utx_top/results/ihp-sg13g2/utx_top/$synth/1_2_yosys.v"
+synth = "build/utx_top/results/ihp-sg13g2/utx_top/base/1_2_yosys.v"
 odb = "build/utx_top/results/ihp-sg13g2/utx_top/$eco/6_final.odb"
 gds = "build/utx_top/results/ihp-sg13g2/utx_top/$eco/6_final.gds"
-
-# Release 1.1's fix rewires spare cells and routes the nets that they touch, on round 6's layout
-[frozen]
-start = "build/utx_top/results/ihp-sg13g2/utx_top/eco6/6_final.odb"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "metal-only functional fix of release 1.0's masks: TIMING_OFFSET writes wait for phases 9 and 10"
 
 [[mode]]
 name = "func"
@@ -75,7 +70,7 @@ files = [
   "tb/utx_tb.sv"
 ]
 timescale = "1ns/1ps"
-plusargs = ["+test=workload", "+test=ranging+offset", "+test=late+underrun", "+test=frames", "+test=unfinished+overflow",
+plusargs = ["+test=workload", "+test=ranging", "+test=late+underrun", "+test=frames", "+test=unfinished+overflow",
             "+test=framing", "+test=commit", "+test=rates", "+test=resets +seed=1", "+test=ports +seed=2", "+test=bist",
             "+test=resets +seed=5"]
 
@@ -258,7 +253,7 @@ fails = "bench:run/test=rates"
 [[fault]]
 name = "integer_offset_ignored"
 patch = "signoff/faults/integer_offset_ignored.patch"
-fails = "bench:run/test=ranging+offset"
+fails = "bench:run/test=ranging"
 
 [[fault]]
 name = "one_scdma_lead"

@@ -1,14 +1,18 @@
 #!/bin/bash
 # Top testbench with the latency checks bound in
-# usage: tb/run_latency_checks.sh [OUT], from the project's root
+# usage: tb/run_latency_checks.sh [OUT [DESIGN]], from the project's root; DESIGN is a design file,
+# designs/utx_top.json (the frozen design) unless given
 set -u
 out=${1:-build/latency_checks}
+design=${2:-designs/utx_top.json}
+[ -s "$design" ] || { echo "latency checks: no design file $design"; exit 1; }
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $out
 
 # Take the sources and runs from the top's design file
-files=$(python3 -c 'import json; d = json.load(open("designs/utx_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("designs/utx_top.json"))["bench"]["plusargs"]))')
+files=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' "$design") \
+  || { echo "latency checks: can't read $design"; exit 1; }
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 
 # Build with the kit's SRAM models and the clock gate model
 echo "latency checks: building in $out"

@@ -13,6 +13,8 @@ chan_results=${HANDOFF_CHAN_RESULTS:?set HANDOFF_CHAN_RESULTS}
 chan_views=${HANDOFF_CHAN_VIEWS:?set HANDOFF_CHAN_VIEWS}
 top_results=${HANDOFF_TOP_RESULTS:?set HANDOFF_TOP_RESULTS}
 out=${HANDOFF_OUT:?set HANDOFF_OUT}
+# The modes come from each level's sign-off configuration: the top's final layout is release 1.1's ECO
+top_config=${HANDOFF_TOP_CONFIG:-signoff/utx_top-offset.toml}
 rules=${PDK_ROOT:?set PDK_ROOT}/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 fail() {
@@ -29,7 +31,7 @@ inputs=(
   "$chan_results/6_final.odb" "$chan_results/6_final.gds"
   "$chan_views/utx_chan.lef" "$chan_views/utx_chan_slow.lib" "$chan_views/utx_chan_typ.lib" "$chan_views/utx_chan_fast.lib"
   "$top_results/6_final.odb" "$top_results/6_final.gds"
-  "$rules" signoff/utx_chan.toml signoff/utx_top.toml
+  "$rules" signoff/utx_chan.toml "$top_config"
 )
 missing=0
 for input in "${inputs[@]}"; do
@@ -127,8 +129,10 @@ for level in utx_chan utx_top; do
   # Write each mode's constraints at each corner
   # at_mean_arrival picks the reference register at the corner's own latencies, so the files differ
   # between corners in that register only.
-  modes signoff/$level.toml > "$logs/${level}_modes.txt" || fail "can't read the modes of signoff/$level.toml"
-  [[ -s $logs/${level}_modes.txt ]] || fail "signoff/$level.toml has no modes"
+  config=signoff/$level.toml
+  [[ $level == utx_top ]] && config=$top_config
+  modes "$config" > "$logs/${level}_modes.txt" || fail "can't read the modes of $config"
+  [[ -s $logs/${level}_modes.txt ]] || fail "$config has no modes"
   while read -r mode sdc; do
     for corner in $corners; do
       chan_lib=$chan_views/utx_chan_$corner.lib
