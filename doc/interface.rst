@@ -202,6 +202,8 @@ Channel timing offset and configuration are latched for each burst at its releas
 
 A ``TIMING_OFFSET`` write acts whole, in whatever cycle of the tick it arrives. The register block takes it only at the end of phase 9 or 10 of a tick, after every judgement of that tick has read its offset, so the new value is first read, integer and fraction together, by the channel's judgement in the next tick. A write whose address and data are both held by the end of phase 8 is taken in that tick, and a later one waits for the next tick's window. Its response, and any transfer behind it, can therefore come up to 12 core cycles later than for another top register. Writes to the other registers are not held.
 
+This is release 1.1's behaviour, which ``eco/offset/rtl.patch`` adds to the frozen design. Release 1.0, whose RTL ``rtl/`` holds, took a ``TIMING_OFFSET`` write in any phase, so a write between channel c's judgement (phase c) and the release (phase 8) met that judgement with the old integer part and the new fraction (``doc/design_review.rst``, row Q1). Its bench therefore runs ``ranging`` without the ``offset`` case.
+
 Partition ports
 ---------------
 
@@ -395,7 +397,7 @@ At ``0x800 + 0x200 x c + 4 x a`` for channel c, reached over the configuration b
 Requests that meet
 ------------------
 
-This section gives the outcome wherever two requests can meet on one register, memory word or resource. Bench runs are named by their ``+test`` plusarg, and a run such as ``late+underrun`` runs both cases in order, each from its own power-up. The checks are SystemVerilog assertions in ``tb/utx_interface_checks.sv``, bound into the RTL of the top. Sign-off does not accept a bind in the main testbench, because it reaches inside the design, so an extra bench in ``signoff/utx_top.toml`` repeats the twelve runs with the checks in place, and the coverage and mutant checks run it. Each check prints a line starting with ``checks:`` when the meeting it watches occurs, so a run's log shows whether it was reached. Each check was seen to fail once on a copy of the RTL with a fault planted for it.
+This section gives the outcome wherever two requests can meet on one register, memory word or resource. Bench runs are named by their ``+test`` plusarg, and a run such as ``late+underrun`` runs both cases in order, each from its own power-up. The checks are SystemVerilog assertions in ``tb/utx_interface_checks.sv``, bound into the RTL of the top. Sign-off does not accept a bind in the main testbench, because it reaches inside the design, so an extra bench in ``signoff/utx_top.toml`` and in the ECO's ``signoff/utx_top-offset.toml`` repeats the twelve runs with the checks in place, and the coverage and mutant checks run it. Each check prints a line starting with ``checks:`` when the meeting it watches occurs, so a run's log shows whether it was reached. Each check was seen to fail once on a copy of the RTL with a fault planted for it.
 
 .. list-table::
    :header-rows: 1

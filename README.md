@@ -8,13 +8,15 @@ Release 1.1 is commit 51244e2. It is release 1.0 with one functional fix, made i
 
 Release 1.1 was not made by one `make release` from an empty build folder. That run at 74b8160 stopped after the partition's flow, because signoff refuses `--record` in a release run. The sign-off then ran at 51244e2 in a build folder that held release 1.0's partition and top. `scripts/check_base.py` found the partition (built again from synthesis) and round 6 equal to release 1.0's. In a fresh clone with an empty build folder, `make top` rebuilt the partition, the top's base, its six rounds, the fix stage and the current RTL's netlist, and every final file came out equal to the ones that the sign-off judged (GDS time stamps and the netlist's source paths aside). The own checks passed 8 of 9, with the spares check a miss (below), and `make handoff` passed.
 
-Changes from release 1.0: `rtl/utx_regs.sv`, `rtl/utx_scheduler.sv` and `rtl/utx_top.sv` (the write window), the stages `top-offset` and `top-resynth`, the `[frozen]` table in `signoff/utx_top.toml`, the bench cases `offset`, `underrun` and `overflow` with strobe patterns in `ports` (`runs/mutant_cases.rst`), and AXI4-Lite arcs on `clk` in the top's Liberty (`doc/handoff_views.rst`). Release 1.0 is commit ea9a85b. Its `make release THREADS=12` gave SIGNOFF PASS for the partition (31 checks) and the top (32 checks), the own checks passed 9 of 9 and `make handoff` wrote the 72 hand-off views, in a build folder that kept the partition's and the top's base flow from an earlier rebuild (`runs/release_1_0.rst`). To build release 1.0 again, run `git checkout ea9a85b` and `make release THREADS=12` in a clean clone. The table below gives release 1.1's figures unless a row names another run.
+The fix is an ECO on the frozen design. `rtl/` holds release 1.0's RTL as it froze it, and `make top` builds release 1.0's layout from it. The fix's RTL change is `eco/offset/rtl.patch`, which `make eco-offset-rtl` applies with no fuzz to copies of the three files that it names, in `build/eco/offset`. `designs/utx_top-offset.json` is the ECO's design: those copies in place of the three files, and the bench with the `offset` case. `signoff/utx_top-offset.toml` is the ECO's sign-off configuration: the top's limits, the `[frozen]` table, and goals of its own (no cell added, removed, moved or resized, at most 100 nets routed again). `signoff/utx_top.toml` judges the frozen design, round 6's layout against release 1.0's netlist; its bench leaves out the `offset` case, which fails on release 1.0's RTL. This layout of the files came after the release 1.1 sign-off above, which ran with the fixed RTL in `rtl/` and release 1.0's three files in `rtl/release_1_0/` (`runs/eco_patch.rst`).
+
+Changes from release 1.0: `eco/offset/rtl.patch` (the write window in `utx_regs`, `utx_scheduler` and `utx_top`) with `designs/utx_top-offset.json` and `signoff/utx_top-offset.toml`, the stages `eco-offset-rtl`, `top-offset` and `top-resynth`, the bench cases `offset`, `underrun` and `overflow` with strobe patterns in `ports` (`runs/mutant_cases.rst`), and AXI4-Lite arcs on `clk` in the top's Liberty (`doc/handoff_views.rst`). Release 1.0 is commit ea9a85b. Its `make release THREADS=12` gave SIGNOFF PASS for the partition (31 checks) and the top (32 checks), the own checks passed 9 of 9 and `make handoff` wrote the 72 hand-off views, in a build folder that kept the partition's and the top's base flow from an earlier rebuild (`runs/release_1_0.rst`). To build release 1.0 again, run `git checkout ea9a85b` and `make release THREADS=12` in a clean clone. The table below gives release 1.1's figures unless a row names another run.
 
 Still open in release 1.1:
 
 - The spares check fails on the fixed layout (`signoff/pending`, key `spares`). 1,054 of the top's 19,905 cells have no complete spare group within 150 um, because the fix used cells of six groups (`runs/eco_offset.rst`). Since the project's own checks must pass as well, release 1.1 is not fully signed off until this is settled.
 - A clean-folder `make release` has not run to its end (above). Its present form, with recording runs of the recorded figures' checks only, has not run at all.
-- The requirements ask that an ECO's RTL and test changes stand as a patch in `eco/`, applied by make to a copy, with the frozen design's RTL left as it is and a sign-off configuration of the ECO's own. Release 1.1 instead keeps the fixed RTL in `rtl/`, and release 1.0's three changed files in `rtl/release_1_0/` for the base flow, and signs the fix off with `signoff/utx_top.toml`.
+- The ECO's layout of the files (`eco/offset`, `signoff/utx_top-offset.toml`) came after the release 1.1 sign-off. On the same build folder, `signoff run signoff/utx_top-offset.toml --release` gave SIGNOFF PASS with 33 checks, among them `frozen`, `equiv`, `rtl`, `faults` (13 of 13), `goals` (10 of 10, with the ECO's five) and `record` (`runs/eco_patch.rst`). No `make release` has run with this layout yet. Its `levels` check read the partition's release 1.1 report, and the frozen design's configuration ran only its bench (16 of 16).
 - The review's items P5 (thin hold margins), Q5 (partition hold at fast on a frame buffer's byte-mask input) and Q6 (six ECO rounds) stay open, because a metal-only fix leaves the partition and the top's base as they are (`doc/design_review.rst`).
 - The partition's timing views are written with the SDC read in the same session as the model, which makes their clock-to-output arcs at slow 0.023 to 0.092 ns larger than a separate session gives (`runs/handoff_axil_arcs.rst`). They stay as release 1.0 built them.
 - Mutant 6 of the top's draw (`utx_cic5.sv:138`) cannot be reached by any input, and mutants 9, 30 and those listed in `doc/plan.rst` (section Mutants) survive for the reasons given there.
@@ -48,13 +50,15 @@ The project needs these tools on the path: `signoff` (the sign-off command insta
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: model unit tests, testbench and mutants at both levels, partition flow through placement with `signoff --early`, top synthesis with `signoff --early`, and the floorplan check |
+| `make ci` | The test command of CI: model unit tests, the frozen design's testbench, the ECO's testbench with coverage and mutants, the partition's testbench, partition flow through placement with `signoff --early`, top synthesis with `signoff --early`, and the floorplan check |
 | `make cases` | Regenerates the testbench cases in `tests/cases/` from the reference model |
 | `make tables` | Regenerates the RRC and sine tables in `rtl/` |
-| `make chan`, `make views`, `make top` | Builds the partition to GDS, its views for the top, and the top to GDS with its six ECO rounds on the routed database, each followed by its fix stage (`make top-eco`, `top-eco-fix`, `top-eco2` to `top-eco6-fix`), then release 1.1's metal-only fix (`make top-offset`) and the current RTL's netlist that sign-off compares it with (`make top-resynth`). The base layout is synthesised from release 1.0's RTL, whose three changed files are kept in `rtl/release_1_0` |
+| `make chan`, `make views`, `make top` | Builds the partition to GDS, its views for the top, and the top to GDS with its six ECO rounds on the routed database, each followed by its fix stage (`make top-eco`, `top-eco-fix`, `top-eco2` to `top-eco6-fix`), then release 1.1's metal-only fix (`make top-offset`) and the netlist of the patched RTL that sign-off compares it with (`make top-resynth`). The base layout is synthesised from `rtl/`, release 1.0's RTL |
+| `make eco-offset-rtl` | Applies `eco/offset/rtl.patch` to copies of the files that it names, in `build/eco/offset` |
 | `make handoff` | Builds the hand-off views from the final databases into `build/handoff` (see `doc/handoff_views.rst`) |
 | `make bench-extra` | Runs the DAC FIFO testbench and the bench with the latency checks bound in |
-| `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off and the project's own checks |
+| `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off (the partition's configuration and the ECO's, `signoff/utx_top-offset.toml`) and the project's own checks |
+| `make signoff-frozen` | Judges the frozen design, release 1.0's layout, with `signoff/utx_top.toml` |
 | `make release` | Builds every level from a clean checkout, checks that the partition and round 6 equal release 1.0's (`scripts/check_base.py`), runs `signoff run --release` for each level beside a recording run (`--record`, only the checks whose figures are recorded) that writes the level's figures to `runs/signoff.csv` (the partition's runs beside the top's flow), then the project's own checks and `make handoff`. From an empty folder it should take about 5 hours at `THREADS=12`, estimated from the stages' times in release 1.0 and release 1.1; it has not run end to end in this form |
 
 `build/` holds every result and is not committed. Layout runs repeat exactly only at one thread count, and `THREADS` defaults to the release's 12. Each ECO round of `make top` is skipped when it already ran on the same input database, scripts, settings and partition views (`flow/keyed_stage.sh`), and the partition's views are copied into `build/utx_chan/views` only where their content changed (`flow/copy_changed.sh`), so that an interrupted `make signoff` goes on from the first stage that had not finished.
@@ -63,11 +67,13 @@ The project needs these tools on the path: `signoff` (the sign-off command insta
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file: the frozen design, release 1.0 |
+| `eco/` | The ECOs' patches to the frozen design and the script that applies them (`eco/apply.sh`) |
 | `tb/` | The self-checking top-level testbench |
 | `model/` | The bit-exact reference model and the case generator |
 | `tests/cases/` | Test inputs written by the project |
 | `constraints/` | SDC for each level, modes `func`, `shift` and `bist` |
+| `designs/` | The design files that sign-off and the flow read: each level's, and the ECO's (`utx_top-offset.json`) |
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts for each level |
 | `scripts/` | Table generators and the project's own checks |
 | `signoff/` | Sign-off configuration and the open items |
