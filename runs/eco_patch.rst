@@ -13,7 +13,7 @@ What changed
 - ``signoff/utx_top.toml`` is the frozen design's configuration again: round 6's layout (``-D eco=eco6``) against the base netlist, with no ``[frozen]`` table. Its fault ``integer_offset_ignored`` and the partition's ``fraction_not_applied`` and ``tdma_fraction_from_descriptor`` name the run ``ranging``.
 - The flow's variant ``resynth`` reads the ECO's design; the base and its rounds read the frozen one (``flow/utx_top/config.mk``). The fix stage's key (``flow/keyed_stage.sh``) holds the patch and the copies.
 - ``Makefile``: ``bench`` judges the frozen design and ``bench-offset`` the ECO's, with coverage and mutants, and CI runs both. ``signoff``, ``release``, ``early-top`` and ``bench-extra`` use the ECO's design and configuration, and ``signoff-frozen`` judges release 1.0's layout. The own checks read the ECO's sign-off folder, and ``make handoff`` the ECO's modes.
-- ``runs/signoff.csv``: the rows ``utx_top`` are release 1.0's figures again, as commit ea9a85b recorded them for round 6's layout, and the rows ``utx_top-offset`` are the ECO's (below).
+- ``runs/signoff.csv``: the rows ``utx_top`` are now the frozen design's, written by a recording run of ``signoff/utx_top.toml`` on round 6's layout, and the rows ``utx_top-offset`` are the ECO's (below).
 
 What was run
 ------------
@@ -34,6 +34,14 @@ All in the main checkout, on the build folder that release 1.1 was signed off in
    signoff run utx_chan.toml --only lock,design,bench                          PASS, bench 15 of 15
    signoff run utx_top-offset.toml --record --only bench,size,placement,       18 figures written, each equal to release
      routing,power,slack,constrained,exceptions -j 3                           1.1's row utx_top
+   signoff run utx_top.toml --record --only (the same checks) -j 3            18 figures written, equal to release 1.0's own
+                                                                               release run (setup +0.2435 ns, hold +0.0206 ns,
+                                                                               199.34 mW, 11,415 synthesis cells)
+   make own-checks (after the ECO's release run below)                         8 passed, spares failed (1,054 of 19,905 top
+                                                                               cells out of reach, as in release 1.1); the
+                                                                               latency checks on the ECO's design passed 12 of 12
+   signoff run utx_top-offset.toml --early on the resynth netlist              PARTIAL, 4 passed (lock, exceptions,
+                                                                               constrained, sdc), as CI's early-top runs it
 
 The ECO's release run
 ---------------------
