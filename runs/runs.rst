@@ -216,5 +216,15 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 0
      - 21,455 (top, placed, none added)
      - 429,407
+   * - eco_patch
+     - utx_top
+     - the fix as ``eco/offset/rtl.patch`` on release 1.0's RTL, with the ECO's own configuration ``signoff/utx_top-offset.toml``, on release 1.1's build folder: ``signoff run --release`` SIGNOFF PASS, 33 checks (``frozen``, ``goals`` 10 of 10 with the ECO's five, ``equiv``, ``rtl``, ``faults`` 13 of 13, ``record``); own checks 8 of 9, spares a miss (eco_patch.rst)
+     - +0.2435 (sign-off)
+     - 0
+     - +0.0198 (sign-off, shift)
+     - 0
+     - 0
+     - 21,455 (top, placed, none added)
+     - 429,407
 
 Testbench runs that decided something are recorded beside the flow runs: ``offset_case.rst`` (the ``TIMING_OFFSET`` case on release 1.0 and on the fix of 59e12ad).
