@@ -3,7 +3,7 @@ Release 1.1
 
 Release 1.1 is release 1.0's layout with one metal-only fix. A ``TIMING_OFFSET`` write is now taken only at the end of phase 9 or 10 of the tick, so that every judgement reads one whole offset (``doc/design_review.rst``, row Q1, ``runs/eco_offset.rst``). The partition and the top's base layout with its six ECO rounds are release 1.0's, and the stage ``top-offset`` rewires 19 spare cells on round 6 and routes again only the nets whose pins changed.
 
-Its sign-off ran at commit 51244e2 in the main checkout, in a build folder that held release 1.0's partition and top from release 1.0's build. It was not made by one ``make release`` from an empty folder (see "How the release was run" below). Both levels gave SIGNOFF PASS with the release bars: ``utx_chan`` 31 checks, ``utx_top`` 33 checks with ``frozen``, ``equiv``, ``rtl``, ``levels`` and ``record``. The own checks and the hand-off are given below.
+Its sign-off ran first at commit 51244e2 in the main checkout, in a build folder that held release 1.0's partition and top from release 1.0's build (see "How the release was run" below). On 27 December ``make release`` ran at commit 0193396 from an empty folder in a fresh clone (see "Clean-folder release at 0193396"). Both levels gave SIGNOFF PASS with the release bars: ``utx_chan`` 31 checks, ``utx_top`` 33 checks with ``frozen``, ``equiv``, ``rtl``, ``levels`` and ``record``. The own checks and the hand-off are given below.
 
 How the release was run
 -----------------------
@@ -144,8 +144,38 @@ The closing lines of each run are in ``runs/release_1_1_signoff.txt``.
 What failed or was not run
 --------------------------
 
-- No ``make release`` ran from an empty folder to its end. The sign-off ran on a build folder that held release 1.0's partition and top, and the rebuild from empty was compared with it file by file (above), but not signed off itself.
+- In the first sign-off, no ``make release`` ran from an empty folder to its end; the clean-folder release of 27 December is given below.
 - The top's full recording run failed, as described above. The record comes from a second run with only the checks whose figures are recorded.
 - The spares check is a miss (``signoff/pending``, key ``spares``), as in the trial.
 - The partition and the top's base are release 1.0's, so the review's items Q5 (partition hold at fast on a frame buffer's byte-mask input) and Q6 (six ECO rounds) stay open, and so does P5 (thin hold margins).
-- The requirements ask that an ECO's RTL and test change stand as a patch in ``eco/``, which make applies to a copy, with the frozen design's RTL and scripts left as they are and a sign-off configuration of the ECO's own. This release keeps the fixed RTL in ``rtl/`` and release 1.0's three changed files in ``rtl/release_1_0/``, which the base flow reads. The fix is signed off by ``signoff/utx_top.toml`` with its ``[frozen]`` table. ``check_base.py`` shows that the base still builds as release 1.0's, but the layout of the repository does not follow that requirement.
+- The requirements ask that an ECO's RTL and test change stand as a patch in ``eco/``, which make applies to a copy, with the frozen design's RTL and scripts left as they are and a sign-off configuration of the ECO's own. This release keeps the fixed RTL in ``rtl/`` and release 1.0's three changed files in ``rtl/release_1_0/``, which the base flow reads. The fix is signed off by ``signoff/utx_top.toml`` with its ``[frozen]`` table. ``check_base.py`` shows that the base still builds as release 1.0's, but the layout of the repository did not follow that requirement. Commit 18d0adb moved the fix into ``eco/offset`` with a configuration of its own, after both sign-offs (``runs/eco_patch.rst``).
+
+Clean-folder release at 0193396
+-------------------------------
+
+On 27 December ``make release THREADS=12`` ran at commit 0193396 in a fresh clone with an empty build folder, the form that commit 929f008 gave the target (a recording run of the recorded figures' checks beside each level's release run). Nothing else ran in that folder. Commits 18d0adb and later, which move the fix into ``eco/`` (``runs/eco_patch.rst``), came after its start and are not part of it.
+
+.. code-block:: text
+
+   01:38  fresh clone at 0193396, empty build folder: make release THREADS=12
+   02:12  partition flow done from empty (34 min), views written; top flow starts
+   02:37  partition recording run (-j 3): 8 checks passed, 17 figures written
+   03:23  top base layout done
+   03:41  partition release run (-j 3): SIGNOFF PASS, 31 checks
+   04:05  ECO round 1 with its fix stage; round 2 04:30, round 3 04:46, round 4 05:01,
+          round 5 05:24, round 6 05:40
+   05:50  fix stage (eco_offset) and the netlist of the current RTL (resynth)
+   05:58  check_base: PASS, 13 files equal release 1.0's
+   05:58  top release run (-j 8) and top recording run (-j 4) start
+   06:23  top recording run: 8 checks passed, 18 figures written, equal to the committed record
+   07:05  top release run: SIGNOFF PASS, 33 checks; own checks and make handoff start side by side
+
+Verdicts of the clean-folder release:
+
+- ``utx_chan``, ``signoff run --release``: SIGNOFF PASS, 31 checks (faults 8 of 8, record 19 of 19); not applicable: frozen, rebuilt, levels.
+- ``utx_top``, ``signoff run --release``: SIGNOFF PASS, 33 checks; not applicable: rebuilt. ``frozen`` 4 of 4 (0 cells added, removed, moved or resized, 79 nets rerouted), ``equiv`` 6 of 6, ``rtl`` 6 of 6, ``levels`` 1 of 1, ``faults`` 13 of 13, ``goals`` 5 of 5, ``record`` 20 of 20. Mutants 86.7% and 95.0% of the control draw. Setup +0.2435 ns, hold +0.0198 ns, 199.34 mW, cell area 429,407 um2: the figures of the first sign-off.
+- Both recording runs wrote figures equal to ``runs/signoff.csv`` as committed at 0193396, so the clone's copy of the file did not change.
+
+Its final files equal those of the build that the first sign-off judged: the partition's ``6_final.odb``, the top's ``base``, ``eco6`` and ``eco_offset`` ``6_final.odb``, the fix stage's DEF and netlist, and the resynthesised ``1_synth.odb`` byte for byte, and both levels' GDS with their time stamps cleared (``gds_digest`` of ``scripts/check_base.py``).
+
+The own checks and ``make handoff`` of this run are given in the README and the closing lines below as far as they had finished when these records were written. The run took 5 h 27 min from the clone to the top's release verdict.

@@ -226,5 +226,15 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 0
      - 21,455 (top, placed, none added)
      - 429,407
+   * - release_1_1_clean
+     - both
+     - ``make release THREADS=12`` at 0193396 in a fresh clone with an empty build folder: partition, top base, six ECO rounds and the ``eco_offset`` stage rebuilt, ``check_base`` PASS, ``signoff run --release`` SIGNOFF PASS at both levels (31 and 33 checks, ``frozen``, ``equiv``, ``rtl``, ``levels``, ``faults``, ``record``); final files equal to release_1_1's (release_1_1.rst)
+     - +0.2435 (top sign-off); +0.381 (partition)
+     - 0
+     - +0.0198 (top sign-off, shift); +0.008 (partition)
+     - 0
+     - 0
+     - 21,455 (top, placed, none added)
+     - 429,407
 
 Testbench runs that decided something are recorded beside the flow runs: ``offset_case.rst`` (the ``TIMING_OFFSET`` case on release 1.0 and on the fix of 59e12ad).

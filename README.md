@@ -4,9 +4,9 @@ Giulianova-UTX is the four-channel upstream burst modulator of a DOCSIS 3.0 cabl
 
 ![Merged GDS of the top with the four partitions along the north edge (release 1.0, fill and the metals above Metal4 hidden)](runs/release_1_0_layout.png)
 
-Release 1.1 is commit 51244e2. It is release 1.0 with one functional fix, made in metal only on release 1.0's masks. A `TIMING_OFFSET` write that landed between a channel's judgement and the release met that judgement with the old integer part and the new fraction (`doc/design_review.rst`, row Q1, bench case `offset`). The RTL now takes such a write only at the end of phase 9 or 10 of the tick (`doc/interface.rst`, section Timebase and release). `make top` builds the fix after ECO round 6 as the stage `top-offset` (variant `eco_offset`, `flow/utx_top/eco_offset.tcl`), which rewires 19 spare cells in seven spare groups and routes again only the 40 nets whose pins changed. Sign-off judges that layout against the current RTL's netlist (`make top-resynth`) and checks with `frozen` that the base layers, pins, pin order and outline are release 1.0's. Both levels gave SIGNOFF PASS with the release bars: the partition with 31 checks and the top with 33, among them `frozen` (0 cells added, removed, moved or resized), `equiv`, `rtl`, `levels` and `record`. `runs/signoff.csv` holds this build's figures (`runs/release_1_1.rst`, closing lines in `runs/release_1_1_signoff.txt`).
+Release 1.1 is commit 0193396. It is release 1.0 with one functional fix, made in metal only on release 1.0's masks. A `TIMING_OFFSET` write that landed between a channel's judgement and the release met that judgement with the old integer part and the new fraction (`doc/design_review.rst`, row Q1, bench case `offset`). The RTL now takes such a write only at the end of phase 9 or 10 of the tick (`doc/interface.rst`, section Timebase and release). `make top` builds the fix after ECO round 6 as the stage `top-offset` (variant `eco_offset`, `flow/utx_top/eco_offset.tcl`), which rewires 19 spare cells in seven spare groups and routes again only the 40 nets whose pins changed. Sign-off judges that layout against the patched RTL's netlist (`make top-resynth`) and checks with `frozen` that the base layers, pins, pin order and outline are release 1.0's. Both levels gave SIGNOFF PASS with the release bars: the partition with 31 checks and the top with 33, among them `frozen` (0 cells added, removed, moved or resized), `equiv`, `rtl`, `levels` and `record`. `runs/signoff.csv` holds this build's figures (`runs/release_1_1.rst`, closing lines in `runs/release_1_1_signoff.txt`).
 
-Release 1.1 was not made by one `make release` from an empty build folder. That run at 74b8160 stopped after the partition's flow, because signoff refuses `--record` in a release run. The sign-off then ran at 51244e2 in a build folder that held release 1.0's partition and top. `scripts/check_base.py` found the partition (built again from synthesis) and round 6 equal to release 1.0's. In a fresh clone with an empty build folder, `make top` rebuilt the partition, the top's base, its six rounds, the fix stage and the current RTL's netlist, and every final file came out equal to the ones that the sign-off judged (GDS time stamps and the netlist's source paths aside). The own checks passed 8 of 9, with the spares check a miss (below), and `make handoff` passed.
+`make release THREADS=12` ran at 0193396 in a fresh clone with an empty build folder on 27 December, from 01:38 to 07:05 for both levels' release runs (`runs/release_1_1.rst`, section Clean-folder release at 0193396). It rebuilt the partition, the top's base, its six ECO rounds and the fix stage; `scripts/check_base.py` found the partition and round 6 equal to release 1.0's. `signoff run --release` gave SIGNOFF PASS for the partition with 31 checks and SIGNOFF PASS with 33 checks for the top. The recording runs beside them wrote figures equal to the committed `runs/signoff.csv`. The own checks and `make handoff` ran after the top's verdict (below). An earlier sign-off of the same layout at 51244e2, in a build folder that kept release 1.0's partition and top, gave the same verdicts and figures.
 
 The fix is an ECO on the frozen design. `rtl/` holds release 1.0's RTL as it froze it, and `make top` builds release 1.0's layout from it. The fix's RTL change is `eco/offset/rtl.patch`, which `make eco-offset-rtl` applies with no fuzz to copies of the three files that it names, in `build/eco/offset`. `designs/utx_top-offset.json` is the ECO's design: those copies in place of the three files, and the bench with the `offset` case. `signoff/utx_top-offset.toml` is the ECO's sign-off configuration: the top's limits, the `[frozen]` table, and goals of its own (no cell added, removed, moved or resized, at most 100 nets routed again). `signoff/utx_top.toml` judges the frozen design, round 6's layout against release 1.0's netlist; its bench leaves out the `offset` case, which fails on release 1.0's RTL. This layout of the files came after the release 1.1 sign-off above, which ran with the fixed RTL in `rtl/` and release 1.0's three files in `rtl/release_1_0/` (`runs/eco_patch.rst`).
 
@@ -15,8 +15,7 @@ Changes from release 1.0: `eco/offset/rtl.patch` (the write window in `utx_regs`
 Still open in release 1.1:
 
 - The spares check fails on the fixed layout (`signoff/pending`, key `spares`). 1,054 of the top's 19,905 cells have no complete spare group within 150 um, because the fix used cells of six groups (`runs/eco_offset.rst`). Since the project's own checks must pass as well, release 1.1 is not fully signed off until this is settled.
-- A clean-folder `make release` has not run to its end (above). Its present form, with recording runs of the recorded figures' checks only, has not run at all.
-- The ECO's layout of the files (`eco/offset`, `signoff/utx_top-offset.toml`) came after the release 1.1 sign-off. On the same build folder, `signoff run signoff/utx_top-offset.toml --release` gave SIGNOFF PASS with 33 checks, among them `frozen`, `equiv`, `rtl`, `faults` (13 of 13), `goals` (10 of 10, with the ECO's five) and `record` (`runs/eco_patch.rst`). No `make release` has run with this layout yet. Its `levels` check read the partition's release 1.1 report, and the frozen design's configuration ran only its bench (16 of 16).
+- The ECO's layout of the files (`eco/offset`, `signoff/utx_top-offset.toml`) came after the release 1.1 sign-off. On the same build folder, `signoff run signoff/utx_top-offset.toml --release` gave SIGNOFF PASS with 33 checks, among them `frozen`, `equiv`, `rtl`, `faults` (13 of 13), `goals` (10 of 10, with the ECO's five) and `record` (`runs/eco_patch.rst`). The clean-folder release ran at 0193396, before this change, and its final layout files equal the ones that this run judged (odb, DEF and netlist byte for byte, GDS with time stamps cleared). No `make release` has run with the ECO's layout of the files yet. Its `levels` check read the partition's release 1.1 report, and the frozen design's configuration ran only its bench (16 of 16).
 - The review's items P5 (thin hold margins), Q5 (partition hold at fast on a frame buffer's byte-mask input) and Q6 (six ECO rounds) stay open, because a metal-only fix leaves the partition and the top's base as they are (`doc/design_review.rst`).
 - The partition's timing views are written with the SDC read in the same session as the model, which makes their clock-to-output arcs at slow 0.023 to 0.092 ns larger than a separate session gives (`runs/handoff_axil_arcs.rst`). They stay as release 1.0 built them.
 - Mutant 6 of the top's draw (`utx_cic5.sv:138`) cannot be reached by any input, and mutants 9, 30 and those listed in `doc/plan.rst` (section Mutants) survive for the reasons given there.
