@@ -178,4 +178,4 @@ Verdicts of the clean-folder release:
 
 Its final files equal those of the build that the first sign-off judged: the partition's ``6_final.odb``, the top's ``base``, ``eco6`` and ``eco_offset`` ``6_final.odb``, the fix stage's DEF and netlist, and the resynthesised ``1_synth.odb`` byte for byte, and both levels' GDS with their time stamps cleared (``gds_digest`` of ``scripts/check_base.py``).
 
-The own checks and ``make handoff`` of this run are given in the README and the closing lines below as far as they had finished when these records were written. The run took 5 h 27 min from the clone to the top's release verdict.
+The run took 5 h 27 min from the clone to the top's release verdict. Then ``make handoff`` passed in 292 s with 78 files, its manifest naming the clean commit 0193396. The own checks passed 8 of 9 in 1,336 s, with the same figures as before (flat timing hold +0.012 ns, clock tree 4.298 ns and skew 0.510 ns, IR split 0.423%). The spares check failed as before, with 1,054 of the top's 19,905 cells out of reach, so ``make release`` exited with status 2 at its last step, at 07:29.

@@ -6,7 +6,7 @@ Giulianova-UTX is the four-channel upstream burst modulator of a DOCSIS 3.0 cabl
 
 Release 1.1 is commit 0193396. It is release 1.0 with one functional fix, made in metal only on release 1.0's masks. A `TIMING_OFFSET` write that landed between a channel's judgement and the release met that judgement with the old integer part and the new fraction (`doc/design_review.rst`, row Q1, bench case `offset`). The RTL now takes such a write only at the end of phase 9 or 10 of the tick (`doc/interface.rst`, section Timebase and release). `make top` builds the fix after ECO round 6 as the stage `top-offset` (variant `eco_offset`, `flow/utx_top/eco_offset.tcl`), which rewires 19 spare cells in seven spare groups and routes again only the 40 nets whose pins changed. Sign-off judges that layout against the patched RTL's netlist (`make top-resynth`) and checks with `frozen` that the base layers, pins, pin order and outline are release 1.0's. Both levels gave SIGNOFF PASS with the release bars: the partition with 31 checks and the top with 33, among them `frozen` (0 cells added, removed, moved or resized), `equiv`, `rtl`, `levels` and `record`. `runs/signoff.csv` holds this build's figures (`runs/release_1_1.rst`, closing lines in `runs/release_1_1_signoff.txt`).
 
-`make release THREADS=12` ran at 0193396 in a fresh clone with an empty build folder on 27 December, from 01:38 to 07:05 for both levels' release runs (`runs/release_1_1.rst`, section Clean-folder release at 0193396). It rebuilt the partition, the top's base, its six ECO rounds and the fix stage; `scripts/check_base.py` found the partition and round 6 equal to release 1.0's. `signoff run --release` gave SIGNOFF PASS for the partition with 31 checks and SIGNOFF PASS with 33 checks for the top. The recording runs beside them wrote figures equal to the committed `runs/signoff.csv`. The own checks and `make handoff` ran after the top's verdict (below). An earlier sign-off of the same layout at 51244e2, in a build folder that kept release 1.0's partition and top, gave the same verdicts and figures.
+`make release THREADS=12` ran at 0193396 in a fresh clone with an empty build folder on 27 December, from 01:38 to 07:05 for both levels' release runs (`runs/release_1_1.rst`, section Clean-folder release at 0193396). It rebuilt the partition, the top's base, its six ECO rounds and the fix stage; `scripts/check_base.py` found the partition and round 6 equal to release 1.0's. `signoff run --release` gave SIGNOFF PASS for the partition with 31 checks and SIGNOFF PASS with 33 checks for the top. The recording runs beside them wrote figures equal to the committed `runs/signoff.csv`. The own checks passed 8 of 9, with the spares check a miss (below), so `make release` exited 2 at its last step, and `make handoff` passed (78 files, its manifest on the clean commit). An earlier sign-off of the same layout at 51244e2, in a build folder that kept release 1.0's partition and top, gave the same verdicts and figures.
 
 The fix is an ECO on the frozen design. `rtl/` holds release 1.0's RTL as it froze it, and `make top` builds release 1.0's layout from it. The fix's RTL change is `eco/offset/rtl.patch`, which `make eco-offset-rtl` applies with no fuzz to copies of the three files that it names, in `build/eco/offset`. `designs/utx_top-offset.json` is the ECO's design: those copies in place of the three files, and the bench with the `offset` case. `signoff/utx_top-offset.toml` is the ECO's sign-off configuration: the top's limits, the `[frozen]` table, and goals of its own (no cell added, removed, moved or resized, at most 100 nets routed again). `signoff/utx_top.toml` judges the frozen design, round 6's layout against release 1.0's netlist; its bench leaves out the `offset` case, which fails on release 1.0's RTL. This layout of the files came after the release 1.1 sign-off above, which ran with the fixed RTL in `rtl/` and release 1.0's three files in `rtl/release_1_0/` (`runs/eco_patch.rst`).
 
