@@ -25,15 +25,13 @@ TOP_ECO3_RESULTS = build/utx_top/results/ihp-sg13g2/utx_top/eco3
 TOP_ECO4_RESULTS = build/utx_top/results/ihp-sg13g2/utx_top/eco4
 TOP_ECO5_RESULTS = build/utx_top/results/ihp-sg13g2/utx_top/eco5
 TOP_ECO6_RESULTS = build/utx_top/results/ihp-sg13g2/utx_top/eco6
-TOP_FIX_RESULTS = build/utx_top/results/ihp-sg13g2/utx_top/eco_offset
-TOP_RESYNTH_RESULTS = build/utx_top/results/ihp-sg13g2/utx_top/resynth
 TOP_REPORTS = build/utx_top/reports/ihp-sg13g2/utx_top
 CHAN_VIEWS = build/utx_chan/views
 CORNERS_ONE_BY_ONE = fast typ slow
 
 .PHONY: all ci ci-function ci-flow tables cases model-test bench bench-chan \
 	chan-place chan-early-views early-chan top-synth early-top \
-	eco-offset-rtl bench-offset chan views top-base top-eco top-eco-fix top-eco2 top-eco2-fix top-eco3 top-eco3-fix top-eco4 top-eco4-fix top-eco5 top-eco5-fix top-eco6 top-eco6-fix top-offset top-resynth top signoff signoff-chan signoff-top signoff-frozen release release-chan release-chan-record release-top release-top-record bench-extra own-checks own-checks-faults clean
+	chan views top-base top-eco top-eco-fix top-eco2 top-eco2-fix top-eco3 top-eco3-fix top-eco4 top-eco4-fix top-eco5 top-eco5-fix top-eco6 top-eco6-fix top signoff signoff-chan signoff-top release release-chan release-chan-record release-top release-top-record bench-extra own-checks own-checks-faults clean
 
 all: views top
 
@@ -48,23 +46,10 @@ cases:
 model-test:
 	$(PYTHON) model/test_model.py
 
-# Release 1.1's ECO (eco/offset): the frozen design's RTL stays in rtl/ as release 1.0 has it, and the
-# ECO's patch is applied with no fuzz to copies of the files that it names, in build/eco/offset, which
-# designs/utx_top-offset.json reads. A copy is rewritten only where its content changes.
-ECO_OFFSET_PATCH = eco/offset/rtl.patch
-ECO_OFFSET_COPY = build/eco/offset
-
-eco-offset-rtl:
-	bash eco/apply.sh $(ECO_OFFSET_PATCH) $(ECO_OFFSET_COPY)
-
-# Function checks on the RTL: the frozen design (release 1.0's RTL), and release 1.1's, whose bench adds
-# the offset case and which is also judged for coverage and mutants
+# Function checks on the RTL
 bench:
-	$(SIGNOFF) run signoff/utx_top.toml --only lock,design,bench -j 4 --out build/signoff/utx_top.function
-
-bench-offset: eco-offset-rtl
-	$(SIGNOFF) run signoff/utx_top-offset.toml --only lock,design,bench,coverage,mutants -j 4 \
-		--out build/signoff/utx_top-offset.function
+	$(SIGNOFF) run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 4 \
+		--out build/signoff/utx_top.function
 
 bench-chan:
 	$(SIGNOFF) run signoff/utx_chan.toml --only lock,design,bench -j 4 --out build/signoff/utx_chan.function
@@ -89,13 +74,12 @@ early-chan: chan-place
 top-synth:
 	$(ORFS_TOP) synth
 
-early-top: chan-early-views eco-offset-rtl
-	$(ORFS_TOP_VARIANT)=resynth synth
-	$(SIGNOFF) run signoff/utx_top-offset.toml --early $(TOP_RESYNTH_RESULTS)/1_2_yosys.v \
-		--out build/signoff/utx_top-offset.early
+early-top: chan-early-views
+	$(ORFS_TOP) synth
+	$(SIGNOFF) run signoff/utx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/utx_top.early
 
 # The test command of CI: function checks, then the flow checks
-ci-function: model-test bench bench-offset bench-chan
+ci-function: model-test bench bench-chan
 
 ci-flow: early-chan early-top
 
@@ -155,9 +139,6 @@ top: top-base
 	$(call eco_round,top-eco4,$(TOP_ECO3_RESULTS)/6_final.odb)
 	$(call eco_round,top-eco5,$(TOP_ECO4_RESULTS)/6_final.odb)
 	$(call eco_round,top-eco6,$(TOP_ECO5_RESULTS)/6_final.odb)
-	$(MAKE) eco-offset-rtl
-	bash flow/keyed_stage.sh build/utx_top/keys/top-offset.key $(TOP_ECO6_RESULTS)/6_final.odb $(ECO_ROUND_INPUTS) \
-		$(TOP_DESIGN_RTL) -- $(MAKE) -j1 top-offset top-resynth THREADS=$(THREADS)
 
 # Scripted fix stage on an ECO round's result, first run on top_route_9 (flow/utx_top/eco_fix.tcl):
 # routes nets left without a wire or in two or more pieces (flow/utx_top/route_opens.py lists those),
@@ -256,39 +237,6 @@ top-eco6:
 top-eco6-fix:
 	$(call eco_fix,$(TOP_ECO6_RESULTS),eco6)
 
-# Release 1.1's functional fix on round 6's layout, in metal only (flow/utx_top/eco_offset.tcl): the
-# layout side of eco/offset/rtl.patch. A TIMING_OFFSET write waits for phases 9 and 10 of the tick.
-# Spare cells are rewired and only the nets that they touch are routed again; every cell keeps its
-# place. The stage and the netlist of the patched RTL (top-resynth) run again when the patch, the
-# patched files or the round's inputs change.
-TOP_DESIGN_RTL = $(ECO_OFFSET_PATCH) $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/utx_top-offset.json"))["files"]))')
-FIX_SETTINGS = $(ECO_SETTINGS) ECO_INPUT=$(PROJECT)/$(TOP_ECO6_RESULTS)/6_final.odb \
-	ECO_OUTPUT=$(PROJECT)/$(TOP_FIX_RESULTS) ECO_REPORTS=$(PROJECT)/$(TOP_REPORTS)/eco_offset \
-	FILL_CONFIG=$(PROJECT)/$(TOP_FIX_RESULTS)/fill_top.json
-
-top-offset:
-	mkdir -p $(TOP_FIX_RESULTS) $(TOP_REPORTS)/eco_offset
-	rm -f $(TOP_REPORTS)/eco_offset/eco.rpt
-	$(PYTHON) flow/utx_top/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(TOP_FIX_RESULTS)/fill_top.json
-	set -o pipefail; env $(FIX_SETTINGS) ECO_CORNERS=slow openroad -exit -no_init -threads $(THREADS) \
-		flow/utx_top/eco_offset.tcl 2>&1 | tee $(TOP_REPORTS)/eco_offset/eco_offset.log
-	set -o pipefail; OPENS_DB=$(PROJECT)/$(TOP_FIX_RESULTS)/6_1_fill.odb OPENS_LIST=$(PROJECT)/$(TOP_REPORTS)/eco_offset/opens.txt \
-		OPENS_FAIL=1 openroad -python -exit -no_init -no_splash flow/utx_top/route_opens.py 2>&1 | tee $(TOP_REPORTS)/eco_offset/opens.log
-	env $(FIX_SETTINGS) EXTRACT_INPUT=$(PROJECT)/$(TOP_FIX_RESULTS)/6_1_fill.odb \
-		EXTRACT_OUTPUT=$(PROJECT)/$(TOP_REPORTS)/eco_offset/after openroad -exit -no_init -threads $(THREADS) \
-		flow/utx_top/eco_extract.tcl > $(TOP_REPORTS)/eco_offset/extract_after.log 2>&1
-	for corner in slow fast; do \
-		env $(FIX_SETTINGS) ECO_CORNERS=$$corner ECO_THROUGH_NETS='eco_offset_*' openroad -exit -no_init -threads $(THREADS) \
-			flow/utx_top/eco_figures.tcl \
-			> $(TOP_REPORTS)/eco_offset/eco_figures_$$corner.log 2>&1 || exit 1; \
-	done
-	cat $(TOP_REPORTS)/eco_offset/eco.rpt
-	$(ORFS_TOP_VARIANT)=eco_offset do-6_report do-gds
-
-# The patched RTL's netlist, which sign-off's equiv compares with the fixed layout
-top-resynth: eco-offset-rtl
-	$(ORFS_TOP_VARIANT)=resynth synth
-
 # Sign-off of every level from a clean checkout. The partition's sign-off runs beside the top's
 # flow, with fewer jobs.
 SIGNOFF_CHAN_JOBS ?= 3
@@ -296,17 +244,13 @@ SIGNOFF_CHAN_JOBS ?= 3
 signoff-chan: chan
 	$(SIGNOFF) run signoff/utx_chan.toml -j $(SIGNOFF_CHAN_JOBS)
 
-# The top's final layout is release 1.1's ECO, judged by its own configuration. signoff-frozen judges
-# the frozen design, release 1.0's layout, by the top's.
+# The top's final layout is the sixth ECO round's
 signoff-top: top signoff-chan
-	$(SIGNOFF) run signoff/utx_top-offset.toml -j $(THREADS) --out build/signoff/utx_top-offset
-
-signoff-frozen: top signoff-chan
-	$(SIGNOFF) run signoff/utx_top.toml -j $(THREADS) --out build/signoff/utx_top
+	$(SIGNOFF) run signoff/utx_top.toml -j $(THREADS)
 
 signoff:
 	$(MAKE) -j2 top signoff-chan THREADS=$(THREADS)
-	$(SIGNOFF) run signoff/utx_top-offset.toml -j $(THREADS) --out build/signoff/utx_top-offset
+	$(SIGNOFF) run signoff/utx_top.toml -j $(THREADS)
 	$(MAKE) own-checks
 
 # Release: every level built from a clean checkout and judged against the release bars. signoff
@@ -314,16 +258,13 @@ signoff:
 # only the checks whose figures runs/signoff.csv holds. That run ends well before the release run,
 # whose record check then compares with the figures of the same build. A full second run of the top
 # beside its release run ran out of memory in release 1.1's build. The partition's runs go beside the
-# top's flow, and the top's wait for the partition's report, which their levels check reads. Release
-# 1.1 is a metal-only fix, so the partition and the top's round 6 must first equal release 1.0's
-# (scripts/check_base.py, runs/release_1_0_base.sha256).
+# top's flow, and the top's wait for the partition's report, which their levels check reads.
 RECORD_CHECKS = bench,size,placement,routing,power,slack,constrained,exceptions
 SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_RECORD_JOBS ?= 4
 
 release:
 	$(MAKE) -j3 top release-chan release-chan-record THREADS=$(THREADS)
-	$(PYTHON) scripts/check_base.py
 	$(MAKE) -j2 release-top release-top-record THREADS=$(THREADS)
 	$(MAKE) -j2 own-checks handoff THREADS=$(THREADS)
 
@@ -335,20 +276,20 @@ release-chan-record: chan
 		--out build/signoff/utx_chan.record
 
 release-top:
-	$(SIGNOFF) run signoff/utx_top-offset.toml --release -j $(SIGNOFF_TOP_JOBS) --out build/signoff/utx_top-offset
+	$(SIGNOFF) run signoff/utx_top.toml --release -j $(SIGNOFF_TOP_JOBS) --out build/signoff/utx_top
 
 release-top-record:
-	$(SIGNOFF) run signoff/utx_top-offset.toml --record --only $(RECORD_CHECKS) -j $(SIGNOFF_RECORD_JOBS) \
-		--out build/signoff/utx_top-offset.record
+	$(SIGNOFF) run signoff/utx_top.toml --record --only $(RECORD_CHECKS) -j $(SIGNOFF_RECORD_JOBS) \
+		--out build/signoff/utx_top.record
 
-# Testbenches outside sign-off's bench: the DAC FIFO alone, and the top bench of release 1.1's RTL with
-# the latency checks bound in
-bench-extra: eco-offset-rtl
+# Testbenches outside sign-off's bench: the DAC FIFO alone, and the top bench with the latency checks
+# bound in
+bench-extra:
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --Mdir build/dac_fifo_tb \
 		--top-module utx_dac_fifo_tb tb/utx_tb_sync2_model.sv tb/utx_dac_fifo_tb.sv rtl/utx_dac_fifo.sv
 	build/dac_fifo_tb/Vutx_dac_fifo_tb | tee build/dac_fifo_tb/run.log
 	grep -q "^BENCH PASS" build/dac_fifo_tb/run.log
-	bash tb/run_latency_checks.sh build/latency_checks designs/utx_top-offset.json
+	bash tb/run_latency_checks.sh build/latency_checks designs/utx_top.json
 
 own-checks: bench-extra
 	bash scripts/checks/run_all.sh
@@ -357,12 +298,12 @@ own-checks-faults:
 	bash scripts/checks/run_all.sh --faults
 
 clean:
-	rm -rf build/utx_chan build/utx_top build/signoff build/checks build/eco
+	rm -rf build/utx_chan build/utx_top build/signoff build/checks
 
 # Hand-off views from the final databases, which must already exist
 HANDOFF_CHAN_RESULTS ?= $(CHAN_RESULTS)
 HANDOFF_CHAN_VIEWS ?= $(CHAN_VIEWS)
-HANDOFF_TOP_RESULTS ?= $(TOP_FIX_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_ECO6_RESULTS)
 HANDOFF_OUT ?= build/handoff
 
 .PHONY: handoff

@@ -90,7 +90,7 @@ Top-level ports
    * - ``irq``
      - out
      - core
-     - Register. OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+     - Register. High while any ``IRQ_STATUS`` bit whose ``IRQ_ENABLE`` bit is set is high.
    * - ``test_mode``
      - in
      - static
@@ -178,7 +178,7 @@ The symbol (or chip) period is 2^(k+1) ticks, k = 0 to 5 for 5.12 to 0.16 Msym/s
 
    ``lead = L0 + (RRC_SPAN/2 + 1 + mt) x 2^(k+1)`` ticks, with ``L0`` = 10.
 
-The head burst of queue c is judged on every tick, once its two header words have been read.
+The head burst of queue c is judged in every tick that begins with its two header words read. A dropped burst's words are read out first, at up to one a cycle, so the burst behind it is judged from the second tick after the drop at the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -198,11 +198,9 @@ The head burst of queue c is judged on every tick, once its two header words hav
 
 FL is the S-CDMA frame length, ``K x 128 x 2^(k+1)`` ticks with K = 2^(frame size code), K = 1 to 16. A dropped burst's words are read out of the queue and thrown away. The late count of the channel increments and ``IRQ_STATUS.late[c]`` is set.
 
-Channel timing offset and configuration are latched for each burst at its release. The fraction ``Of`` travels with the burst (descriptor bits 31:27), so the integer and the fraction of one offset act on the same burst.
+Channel timing offset and configuration are latched for each burst at its release. The fraction ``Of`` travels with the burst (descriptor bits 31:27), so the integer and the fraction of one offset act on the same burst. An S-CDMA frame whose bursts were released with different fractions takes the fraction of the last one. A frame that holds no burst keeps the fraction of the frame before it, so the last chips of a burst leave the interpolator at their own burst's fraction.
 
-A ``TIMING_OFFSET`` write acts whole, in whatever cycle of the tick it arrives. The register block takes it only at the end of phase 9 or 10 of a tick, after every judgement of that tick has read its offset, so the new value is first read, integer and fraction together, by the channel's judgement in the next tick. A write whose address and data are both held by the end of phase 8 is taken in that tick, and a later one waits for the next tick's window. Its response, and any transfer behind it, can therefore come up to 12 core cycles later than for another top register. Writes to the other registers are not held.
-
-This is release 1.1's behaviour, which ``eco/offset/rtl.patch`` adds to the frozen design. Release 1.0, whose RTL ``rtl/`` holds, took a ``TIMING_OFFSET`` write in any phase, so a write between channel c's judgement (phase c) and the release (phase 8) met that judgement with the old integer part and the new fraction (``doc/design_review.rst``, row Q1). Its bench therefore runs ``ranging`` without the ``offset`` case.
+A ``TIMING_OFFSET`` write acts whole, in whatever cycle of the tick it arrives. The register block takes it only at the end of phase 9 or 10 of a tick, after every judgement of that tick has read its offset, so the new value is first read, integer and fraction together, by the channel's judgement in the next tick. A write whose address and data are both held by the end of phase 8 is taken in that tick if no other transfer is then in service, up to its response handshake. Otherwise it waits for the first window after that. Its response, and any transfer behind it, can therefore come up to 12 core cycles later than for another top register. Writes to the other registers are not held.
 
 Partition ports
 ---------------
@@ -272,14 +270,14 @@ While ``mb_en`` is high the three SRAMs are on their BIST ports. A write (``mb_w
 Channel behaviour
 -----------------
 
-A channel sends zero when it has no burst. In TDMA the symbol clock starts on ``sync_tick``: symbol j of the burst is due at the mapper's output ``26 + j x 26 x 2^k`` cycles after it. A symbol that is not ready by then is sent as zero, together with every later symbol of that burst, the burst's remaining words are drained, and ``STATUS.underrun`` is set.
+A channel sends zero when it has no burst. In TDMA the symbol clock starts on ``sync_tick``: symbol j of the burst is due at the mapper's output ``26 + j x 26 x 2^k`` cycles after it. A symbol that is not ready by then is sent as zero, together with every later symbol of that burst, the burst's remaining words are drained, and ``STATUS.underrun`` is set. A TDMA burst of length 0 sends nothing. Its ``sync_tick`` swaps a pending commit, and the NCO and the idle time stay as they were.
 
 In S-CDMA the buffers swap on every ``sync_tick``. The mapper clears the first K x 16 words of the buffer that it fills, then writes each symbol of a burst at position ``first_symbol + j``. A burst that has not finished at the swap, or whose next position is K x 128 or more, ends there. Its remaining words are drained and ``STATUS.frame`` is set. Symbols that were not written are spread as zero.
 
 Registers
 ---------
 
-Every register resets to zero unless its row says otherwise, so a channel is silent (``GAIN`` = 0) until it is configured. In a W1C register an event in the same cycle as the clearing write wins.
+Every register resets to zero unless its row says otherwise, so a channel is silent (``GAIN`` = 0) until it is configured. Bits that a row does not list read as zero, and writes to them are ignored. In a W1C register an event in the same cycle as the clearing write wins.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -331,7 +329,7 @@ At ``0x100 + 0x20 x c`` for channel c:
    * - 0x04
      - ``TIMING_OFFSET``
      - RW
-     - 31:5 ``Oi`` ticks, 4:0 ``Of`` in 1/32 tick
+     - 31:5 ``Oi`` ticks, unsigned, 4:0 ``Of`` in 1/32 tick
    * - 0x08
      - ``QUEUE_LEVEL``
      - RO
@@ -360,7 +358,7 @@ At ``0x800 + 0x200 x c + 4 x a`` for channel c, reached over the configuration b
    * - 0x00
      - ``CH_CFG``
      - RW
-     - Copy of the top's ``CH_CFG``, written through the top
+     - Copy of the top's ``CH_CFG``. Write it only through the top, since a direct write changes this copy alone.
    * - 0x02
      - ``CARRIER``
      - RW
@@ -443,11 +441,14 @@ This section gives the outcome wherever two requests can meet on one register, m
      - Ignored. ``EQ_CTRL`` still reads pending, and the pending commit swaps the sets once.
      - ``commit`` (``EQ_CTRL`` reads 3 after the second commit and 0 after the swap). Check ``utx_preeq_checks``, reached in ``commit``.
    * - Commit while the channel is idle
-     - The banks swap at once. The channel is idle when no burst is in the mapper and at least 40 symbol periods have passed since the last symbol of the previous burst was due, or since reset. In S-CDMA a symbol period is a chip period, and the last symbol of a burst is due with the last chip of its air frame. The channel counts as idle from reset.
+     - The banks swap at once. The channel is idle when no burst is in the mapper and at least 40 symbol periods have passed since the last symbol of the previous burst was due, or since reset. In S-CDMA a symbol period is a chip period, and the last symbol of a burst is due with the last chip of its air frame. The channel counts as idle from reset. A commit whose ``EQ_CTRL`` write is held at the partition ports at least 3 cycles before the ``sync_tick`` of a burst reaches the channel finds the channel idle. One held 2 or fewer cycles before it, or later, stays pending.
      - ``ports``, ``commit``, ``rates``, ``workload``, ``underrun`` (a commit and a burst start 60 and 100 symbol periods after an underrun burst's last symbol was due)
    * - Commit while a burst is on air
      - The banks swap at the next burst start (TDMA ``sync_tick`` with a burst, S-CDMA the ``sync_tick`` at which a frame holding a burst goes to the spreader), from chip or symbol 0 of that burst on. A commit stays pending if the channel goes idle first. Coefficients never mix within one output.
      - ``commit``, ``unfinished``
+   * - ``GAIN``, ``PROFILE``, ``CARRIER`` or ``FREQ_OFFSET`` written while a burst uses them
+     - The channel holds a new value from the cycle of the write's ``cfg_ack`` at the partition ports. ``GAIN`` scales each sample as it passes, so the new value applies from the ``smp_data`` sample two cycles after ``cfg_ack`` on, and no sample mixes the two. The mapper reads ``PROFILE[p]`` in the cycle in which it takes a burst's descriptor, which comes after the burst's ``sync_tick`` (TDMA) or its release (S-CDMA). A write answered before then applies to the burst, and one answered after the descriptor reached the mapper applies from the next burst on. ``CARRIER`` + ``FREQ_OFFSET`` is latched at a burst start that finds the channel idle, in the cycle after the burst's ``sync_tick`` at the partition ports. A write whose ``cfg_ack`` comes in that cycle or earlier is taken by that burst, and a later one by the next burst that starts on an idle channel.
+     - Read from the RTL. No bench run writes these registers while a burst uses them.
    * - S-CDMA buffer swap with a burst unfinished
      - The burst ends there, as described above
      - ``unfinished``
@@ -490,12 +491,12 @@ Resets
      - Clears
    * - ``rst_n``
      - 8 ``clk`` cycles and 8 ``dac_clk`` cycles
-     - Core and AXI4-Lite logic, the queues' pointers, the channels, the FIFO write pointer. The FIFO read side holds its pointer at zero while it sees this reset, and then waits for 8 words again.
+     - Core and AXI4-Lite logic, the queues' pointers, the channels, the FIFO write pointer, and ``dac_data`` together with the FIFO read side. The read side holds its pointer at zero while it sees this reset, and then waits for 8 words again.
    * - ``dac_rst_n``
      - 8 ``dac_clk`` cycles and 8 ``clk`` cycles
-     - FIFO read side and ``dac_data``. The write side holds its pointer at zero and drops samples while it sees this reset.
+     - FIFO read side and ``dac_data``. The write side sees this reset from the second ``clk`` edge after it asserts, and holds its pointer at zero and drops samples while it sees it.
 
-Both resets assert asynchronously and release through a two-stage synchronizer in each domain. No port takes a transfer while the logic behind it is in reset or in the two cycles of its release.
+Both resets assert asynchronously and release through a two-stage synchronizer in each domain. The one exception is ``dac_rst_n`` on the FIFO's write side, where it both asserts and releases through two plain flip-flops on ``clk``. The FIFO's ``fifo_overflow`` and ``fifo_underflow`` pulses, which ``IRQ_STATUS`` samples under ``rst_n`` alone, are therefore cleared only on a clock edge. No port takes a transfer while the logic behind it is in reset or in the two cycles of its release.
 
 DAC FIFO
 --------

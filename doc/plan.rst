@@ -339,7 +339,7 @@ The table h has ``128 x RRC_SPAN`` entries:
 
 where g is the unit-energy root-raised-cosine with roll-off 0.25 and t in symbols, and at t = 0 and t = +-1 the limit of its formula is used. ``scripts/rrc_table.py`` writes the table into ``rtl/utx_rrc_pkg.sv``.
 
-The interpolator emits 2 samples a tick, indexed by e, counted from the anchor: the ``sync_tick`` of the burst (TDMA) or of the frame (S-CDMA) that last started, with e = 0 on the first sample of that tick. For rate code k and fraction ``Of``,
+The interpolator emits 2 samples a tick, indexed by e, counted from the anchor: the ``sync_tick`` of the burst (TDMA) or of the frame (S-CDMA) that last started, with e = 0 on the first sample of that tick. For rate code k and the anchor's fraction ``Of``,
 
    ``P = (e << (5 - k)) - 128 + (Of << 1 >> k)``
 
@@ -347,7 +347,7 @@ The newest symbol in use is ``j = P >> 7`` (symbol j of the burst entered at e =
 
    ``u[e] = sat_14((sum over m = 0..RRC_SPAN-1 of y_b[j - m] h[p + 128 m] + 2^12) >> 13)``
 
-When no burst is active the symbol stream is zero.
+When no burst is active the symbol stream is zero. The anchor's fraction is that of its burst. An S-CDMA frame takes the fraction of the last burst released into it, and a frame that holds no burst keeps the fraction of the frame before it, so the chips still in the filter at its anchor go on at their own burst's phase.
 
 Fixed interpolator
 ~~~~~~~~~~~~~~~~~~
@@ -379,6 +379,6 @@ Latency
 
 Global sample ``10 x T + q`` is the sample of phase q of tick T. Phase q of tick T is the cycle in which ``tb_tick`` of tick T plus q reaches the partition ports, 10 cycles after the top's own phase counter passes it. A channel presents global sample ``10 x T + q`` on ``smp_data`` 9 cycles after phase q of tick T, with ``smp_valid``, so ``smp_valid`` is ``tb_sample`` delayed by 9 cycles at the ports. The top writes it into the DAC FIFO 5 cycles later.
 
-For a burst anchored at tick R, interpolator sample e belongs to global sample ``10 x (R + L0) + 5e + r``, L0 = 10. With zero fraction and main tap, the peak of the first symbol comes ``(RRC_SPAN/2 + 1 + mt)`` symbol periods plus the fixed interpolator's group delay of 6 samples after global sample ``10 x (R + L0)``. The release lead accounts for all of it except those 6 samples. The FIFO to ``dac_data`` adds 8 to 12 ``dac_clk`` cycles, depending on the phase of the two clocks when the read side starts.
+For a burst anchored at tick R, interpolator sample e belongs to global sample ``10 x (R + L0) + 5e + r``, L0 = 10. With zero fraction and main tap, the peak of the first symbol comes ``(RRC_SPAN/2 + 1 + mt)`` symbol periods plus the fixed interpolator's group delay of 6 samples after global sample ``10 x (R + L0)``. The release lead accounts for all of it except those 6 samples. The FIFO to ``dac_data`` adds 6.9 to 12.1 ``dac_clk`` cycles, depending on the phase of the two clocks when the read side starts and on the sample's phase in the tick.
 
 Inside the channel, chip or symbol j of the anchor reaches the pre-equalizer input ``39 + 26 x 2^k x j`` cycles after the partition's input register takes ``sync_tick``.

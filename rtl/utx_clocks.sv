@@ -7,7 +7,6 @@ module utx_clocks (
   input  logic dac_rst_n,
   input  logic test_mode,
   output logic core_rst_n,
-  output logic dac_side_rst_n,
   output logic fifo_write_rst_n,
   output logic fifo_read_rst_n,
   output logic axil_clk,
@@ -16,7 +15,10 @@ module utx_clocks (
 );
 
   logic gate_enable;
+  logic dac_side_rst_n;
   logic core_rst_seen_dac_n;
+  logic dac_rst_core_stage1;
+  logic dac_rst_core_stage2;
   logic dac_rst_seen_core_n;
 
   // Synchronize each reset into each clock domain
@@ -41,12 +43,15 @@ module utx_clocks (
     .rst_out_n (core_rst_seen_dac_n)
   );
 
-  utx_reset_sync u_dac_reset_in_core (
-    .clk       (clk),
-    .rst_in_n  (dac_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (dac_rst_seen_core_n)
-  );
+  // dac_rst_n reaches the FIFO's write side through two plain flip-flops, so that it asserts there on a
+  // core clock edge as well as releasing on one. The overflow and underflow pulses that it clears are
+  // then sampled by IRQ_STATUS, whose reset is rst_n alone, on a timed path.
+  always_ff @(posedge clk) begin
+    dac_rst_core_stage1 <= dac_rst_n;
+    dac_rst_core_stage2 <= dac_rst_core_stage1;
+  end
+
+  assign dac_rst_seen_core_n = test_mode ? dac_rst_n : dac_rst_core_stage2;
 
   // Hold each FIFO side while either reset is seen in its domain
   assign fifo_write_rst_n = core_rst_n & dac_rst_seen_core_n;

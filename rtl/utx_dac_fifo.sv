@@ -9,7 +9,6 @@ module utx_dac_fifo (
   output logic        underflow,
   input  logic        dac_clk,
   input  logic        read_rst_n,
-  input  logic        dac_rst_n,
   output logic [11:0] dac_data
 );
 
@@ -108,9 +107,10 @@ module utx_dac_fifo (
     end
   end
 
-  // Send zero while waiting or empty
-  always_ff @(posedge dac_clk or negedge dac_rst_n) begin
-    if (!dac_rst_n) begin
+  // Send zero while waiting or empty. The output register takes the read side's reset, which also
+  // clears the pointer and the flags that feed it, so that no edge can take a half-cleared word.
+  always_ff @(posedge dac_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
       dac_data <= '0;
     end else if (read_now) begin
       dac_data <= memory[read_ptr[3:0]];

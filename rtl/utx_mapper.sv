@@ -390,7 +390,6 @@ module utx_mapper (
       if (scdma && anchor) begin
         spread_burst <= fill_burst;
         fill_burst <= 1'b0;
-        fill_frac <= '0;
         frac_hold <= fill_frac;
       end
       if (take_descriptor) begin

@@ -5,6 +5,7 @@ module utx_regs (
   input  logic              axil_clk,
   input  logic              rst_n,
   input  logic              axil_phase_core,
+  input  logic              offset_write_open,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0]       s_axil_awaddr,
   // verilator lint_on UNUSEDSIGNAL
@@ -79,6 +80,7 @@ module utx_regs (
   logic        ar_held_next;
   logic        start_write;
   logic        start_read;
+  logic        offset_write;
 
   logic        aw_top_channel;
   logic [1:0]  aw_channel;
@@ -122,7 +124,10 @@ module utx_regs (
   assign ar_offset = ar_addr[4:2];
 
   // Serve one transfer at a time, a complete write ahead of a read
-  assign start_write = bus_state == BUS_IDLE && !config_done && aw_held && w_held;
+  // A TIMING_OFFSET write waits for the scheduler's window, so that no judgement meets half of it.
+  assign offset_write = aw_top_channel && aw_offset == 3'd1;
+  assign start_write = bus_state == BUS_IDLE && !config_done && aw_held && w_held &&
+                       (offset_write_open || !offset_write);
   assign start_read = bus_state == BUS_IDLE && !config_done && ar_held && !(aw_held && w_held);
 
   // Hold address and data, with each ready registered as the inverse of its held flag

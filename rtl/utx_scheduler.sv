@@ -23,7 +23,8 @@ module utx_scheduler
   output logic [3:0]        bi_valid,
   input  logic [3:0]        bi_ready,
   output logic [3:0]        late_event,
-  output logic [3:0][15:0]  late_count
+  output logic [3:0][15:0]  late_count,
+  output logic              offset_write_open
 );
 
   // Channel c enters the shared judgement pipeline on phase c, and all four results are in by this phase
@@ -92,6 +93,14 @@ module utx_scheduler
     if (ts_load) begin
       load_value <= ts_load_value;
     end
+  end
+
+  // Open TIMING_OFFSET writes in phases 9 and 10
+  // Judgement c reads the integer part in phase c and the fraction in phase 8. A write taken at the
+  // end of phase 9 or 10 is first read in phase 10 or 11, so every judgement sees one whole offset.
+  // The window is registered because the register block lies far from the phase counter.
+  always_ff @(posedge clk) begin
+    offset_write_open <= phase == 4'd8 || phase == 4'd9;
   end
 
   // Issue the strobes aligned with the judgement. The ten sample phases wrap past the tick end.

@@ -47,11 +47,11 @@ module utx_top (
   // verilator lint_off SYNCASYNCNET
   logic              core_rst_n;
   // verilator lint_on SYNCASYNCNET
-  logic              dac_side_rst_n;
   logic              fifo_write_rst_n;
   logic              fifo_read_rst_n;
   logic              axil_clk;
   logic              axil_phase_core;
+  logic              offset_write_open;
 
   logic [3:0]        queue_write;
   logic [3:0]        queue_write_zero;
@@ -148,7 +148,6 @@ module utx_top (
     .dac_rst_n        (dac_rst_n),
     .test_mode        (test_mode),
     .core_rst_n       (core_rst_n),
-    .dac_side_rst_n   (dac_side_rst_n),
     .fifo_write_rst_n (fifo_write_rst_n),
     .fifo_read_rst_n  (fifo_read_rst_n),
     .axil_clk         (axil_clk),
@@ -279,7 +278,8 @@ module utx_top (
     .bi_valid      (port_bi_valid),
     .bi_ready      (chan_bi_ready),
     .late_event    (late_event),
-    .late_count    (late_count)
+    .late_count    (late_count),
+    .offset_write_open (offset_write_open)
   );
 
   // Serve the register bus
@@ -288,6 +288,7 @@ module utx_top (
     .axil_clk        (axil_clk),
     .rst_n           (core_rst_n),
     .axil_phase_core (axil_phase_core),
+    .offset_write_open (offset_write_open),
     .s_axil_awaddr   (s_axil_awaddr),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),
@@ -572,7 +573,6 @@ module utx_top (
     .underflow   (fifo_underflow),
     .dac_clk     (dac_clk),
     .read_rst_n  (fifo_read_rst_n),
-    .dac_rst_n   (dac_side_rst_n),
     .dac_data    (dac_data)
   );
 

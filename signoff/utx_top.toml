@@ -1,12 +1,9 @@
-# utx_top sign-off configuration: the frozen design, release 1.0
+# utx_top sign-off configuration
 include = "signoff/utx_top.limits.toml"
 design = "designs/utx_top.json"
 patience = 4
 
-# Release 1.0's layout is the last ECO round's on the base layout (make top); -D eco=eco2 judges an
-# earlier round. Release 1.1's functional fix on it has a configuration of its own,
-# signoff/utx_top-offset.toml. This design's bench leaves out the offset case, which fails on
-# release 1.0's RTL (runs/release_1_1.rst).
+# The layout is the last ECO round's on the base layout (make top); -D eco=eco2 judges an earlier round.
 [vars]
 eco = "eco6"
 
@@ -70,7 +67,7 @@ files = [
   "tb/utx_tb.sv"
 ]
 timescale = "1ns/1ps"
-plusargs = ["+test=workload", "+test=ranging", "+test=late+underrun", "+test=frames", "+test=unfinished+overflow",
+plusargs = ["+test=workload", "+test=ranging+offset", "+test=late+underrun", "+test=frames", "+test=unfinished+overflow",
             "+test=framing", "+test=commit", "+test=rates", "+test=resets +seed=1", "+test=ports +seed=2", "+test=bist",
             "+test=resets +seed=5"]
 
@@ -86,7 +83,7 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 scheme = "reset"
 from = ["rst_n", "dac_rst_n"]
 modes = ["func", "bist"]
-reason = "both resets assert asynchronously and release through two-stage synchronizers"
+reason = "both resets assert asynchronously and release through two-stage synchronizers, except dac_rst_n on the FIFO write side, which asserts and releases through a two-stage synchronizer on clk"
 
 [[crossing]]
 scheme = "static"
@@ -253,7 +250,7 @@ fails = "bench:run/test=rates"
 [[fault]]
 name = "integer_offset_ignored"
 patch = "signoff/faults/integer_offset_ignored.patch"
-fails = "bench:run/test=ranging"
+fails = "bench:run/test=ranging+offset"
 
 [[fault]]
 name = "one_scdma_lead"

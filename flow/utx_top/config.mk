@@ -10,12 +10,7 @@ TOP_FLOW := $(TOP_ROOT)/flow/utx_top
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # Sources: the top's own files, with the partition as a hardened block
-# The base layout and its ECO rounds are the frozen design's (designs/utx_top.json, rtl/). The variant
-# resynth is the netlist of release 1.1's RTL (designs/utx_top-offset.json: rtl/ with eco/offset/rtl.patch
-# applied to copies in build/eco/offset by make eco-offset-rtl), which sign-off compares with the fix
-# variant eco_offset.
-TOP_DESIGN_FILE = $(if $(filter resynth,$(FLOW_VARIANT)),utx_top-offset,utx_top)
-TOP_FILES := $(shell $(PYTHON_EXE) -c 'import json; top = json.load(open("$(TOP_ROOT)/designs/$(TOP_DESIGN_FILE).json"))["files"]; chan = json.load(open("$(TOP_ROOT)/designs/utx_chan.json"))["files"]; print(" ".join(f for f in top if f not in chan or f.endswith("_pkg.sv")))')
+TOP_FILES := $(shell $(PYTHON_EXE) -c 'import json; top = json.load(open("$(TOP_ROOT)/designs/utx_top.json"))["files"]; chan = json.load(open("$(TOP_ROOT)/designs/utx_chan.json"))["files"]; print(" ".join(f for f in top if f not in chan or f.endswith("_pkg.sv")))')
 export VERILOG_FILES ?= $(addprefix $(TOP_ROOT)/,$(TOP_FILES))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = utx_chan

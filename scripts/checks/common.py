@@ -19,8 +19,8 @@ SRAM = PDK / "libs.ref" / "sg13g2_sram"
 # +0.115 ns on the same path. The queue's SRAM has no platform copy and comes from the kit.
 PLATFORM_LIB = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lib"
 CHAN_RESULTS = PROJECT / "build/utx_chan/results/ihp-sg13g2/utx_chan/base"
-TOP_RESULTS = PROJECT / "build/utx_top/results/ihp-sg13g2/utx_top/resynth"
-TOP_FINAL = PROJECT / "build/utx_top/results/ihp-sg13g2/utx_top/eco_offset"
+TOP_RESULTS = PROJECT / "build/utx_top/results/ihp-sg13g2/utx_top/base"
+TOP_FINAL = PROJECT / "build/utx_top/results/ihp-sg13g2/utx_top/eco6"
 SIGNOFF = PROJECT / "build/signoff"
 THREADS = "2"
 

@@ -13,9 +13,9 @@ faults=0
 placed_chan=""
 placed_top=""
 synth_arguments=()
-final_top=build/utx_top/results/ihp-sg13g2/utx_top/eco_offset
+final_top=build/utx_top/results/ihp-sg13g2/utx_top/eco6
 final_chan=build/utx_chan/results/ihp-sg13g2/utx_chan/base
-signoff_top=build/signoff/utx_top-offset
+signoff_top=build/signoff/utx_top
 signoff_chan=build/signoff/utx_chan
 while [ $# -gt 0 ]; do
   case "$1" in

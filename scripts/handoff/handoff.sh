@@ -13,8 +13,8 @@ chan_results=${HANDOFF_CHAN_RESULTS:?set HANDOFF_CHAN_RESULTS}
 chan_views=${HANDOFF_CHAN_VIEWS:?set HANDOFF_CHAN_VIEWS}
 top_results=${HANDOFF_TOP_RESULTS:?set HANDOFF_TOP_RESULTS}
 out=${HANDOFF_OUT:?set HANDOFF_OUT}
-# The modes come from each level's sign-off configuration: the top's final layout is release 1.1's ECO
-top_config=${HANDOFF_TOP_CONFIG:-signoff/utx_top-offset.toml}
+# The modes come from each level's sign-off configuration
+top_config=${HANDOFF_TOP_CONFIG:-signoff/utx_top.toml}
 rules=${PDK_ROOT:?set PDK_ROOT}/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 fail() {
