@@ -62,7 +62,7 @@
     "instance": "dut.u_chan0",
     "plusargs": [
       "+test=workload",
-      "+test=ranging",
+      "+test=ranging+offset",
       "+test=late+underrun",
       "+test=frames",
       "+test=unfinished+overflow",
@@ -72,7 +72,7 @@
       "+test=resets +seed=1",
       "+test=ports +seed=2",
       "+test=bist",
-      "+test=resets +seed=5"
+      "+test=resets+fraction +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -73,7 +73,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ranging",
+      "+test=ranging+offset",
       "+test=late+underrun",
       "+test=frames",
       "+test=unfinished+overflow",
@@ -83,7 +83,7 @@
       "+test=resets +seed=1",
       "+test=ports +seed=2",
       "+test=bist",
-      "+test=resets +seed=5"
+      "+test=resets+fraction +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1016,6 +1016,56 @@ def case_offset():
     return case, end + 60
 
 
+def case_fraction():
+    case = Case("fraction", 1111, "S-CDMA frames with no burst after bursts sent at a timing fraction, on channels 0 "
+                "and 1, channel 1's frame holding two bursts with different fractions")
+    profile = Profile.encode(QAM64, 0, 0)
+    mt0, mt1 = 21, 2
+    offset0 = (5 << 5) | 24
+    first1 = (3 << 5) | 7
+    second1 = (3 << 5) | 29
+
+    # configure channels 0 and 1, pre-equalizer off
+    case.configure(0, SCDMA, 0, 0, mt0, 0, offset0, carrier_increment(12.5), 0, 1800, {0: profile})
+    case.configure(1, SCDMA, 0, 0, mt1, 0, first1, carrier_increment(23.0), 0, 1800, {0: profile})
+
+    # send channel 1's first burst, into the first half of its frame
+    length = frame_ticks(0, 0)
+    lead1 = lead_ticks(0, mt1)
+    ready = case.tick_late + 40
+    start1 = -(-(ready + length + lead1 + (first1 >> 5)) // length) * length
+    anchor1 = start1 - lead1 - (first1 >> 5)
+    fill1 = anchor1 - length
+    case.burst(1, start1, 0, case.payload(words_for_symbols(profile, 64)), first_symbol=0)
+
+    # Send a full frame of 128 symbols on channel 0, one frame after channel 1's. The window then opens on
+    # channel 1's first sample, early in its tick. Channel 0's first sample falls in phase 9, where the
+    # DAC latency sits at the edge of the bench's alignment slack.
+    lead0 = lead_ticks(0, mt0)
+    start0 = -(-(ready + length + lead0 + (offset0 >> 5)) // length) * length
+    start0 = max(start0, start1 + length)
+    anchor0 = start0 - lead0 - (offset0 >> 5)
+    case.burst(0, start0, 0, case.payload(words_for_symbols(profile, 128)))
+
+    # move channel 1's fraction alone while its frame fills, then send the second half
+    case.wait_tick(fill1 + 40)
+    case.top(1, TOP_TIMING_OFFSET, second1)
+    case.read_top(1, TOP_TIMING_OFFSET, second1, "TIMING_OFFSET[1] moved")
+    case.burst(1, start1, 0, case.payload(words_for_symbols(profile, 64)), first_symbol=64)
+    if case.tick_late + 40 > anchor1:
+        raise ValueError("fraction: channel 1's second burst sent too close to its frame start")
+
+    # check status once both channels are quiet
+    end = max(anchor0, anchor1) + 2 * length
+    case.wait_tick(end + 10)
+    for channel in range(2):
+        case.read_chan(channel, REG_STATUS, 0, f"STATUS[{channel}]")
+        case.read_top(channel, TOP_LATE_COUNT, 0, f"LATE_COUNT[{channel}]")
+        case.read_top(channel, TOP_QUEUE_LEVEL, 0, f"QUEUE_LEVEL[{channel}]")
+    case.read(ADDR_IRQ_STATUS, 0, "IRQ_STATUS")
+    return case, end + 60
+
+
 CASES = {
     "workload": case_workload,
     "ranging": case_ranging,
@@ -1028,6 +1078,7 @@ CASES = {
     "underrun": case_underrun,
     "overflow": case_overflow,
     "offset": case_offset,
+    "fraction": case_fraction,
 }
 
 

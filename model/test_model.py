@@ -212,6 +212,46 @@ def test_offset_write_in_release_tick():
         assert modulator.reads == [(21 << 5) | 17], (timing, modulator.reads)
 
 
+def scdma_actions(fraction):
+    # channel 0 in S-CDMA, k = 0, K = 1, at Oi = 5 with the given fraction
+    actions = [dict(kind="write", cycle=10, address=model.top_channel_address(0, model.TOP_CH_CFG),
+                    data=model.encode_ch_cfg(1, 0)),
+               dict(kind="write", cycle=20, address=model.top_channel_address(0, model.TOP_TIMING_OFFSET),
+                    data=(5 << 5) | fraction)]
+    return actions
+
+
+def scdma_burst(actions, cycle, start, words, first_symbol):
+    beats = [start, words | (first_symbol << 16)] + [0x6B1D93E4] * words
+    for index, data in enumerate(beats):
+        actions.append(dict(kind="beat", cycle=cycle + index, tdest=0, data=data, keep=0xF,
+                            last=index == len(beats) - 1))
+
+
+def test_empty_frame_keeps_fraction():
+    # frames start at ticks 233, 489, 745 and 1001; one burst for air frame 768 is released at 489
+    actions = scdma_actions(24)
+    scdma_burst(actions, 100 * model.TICK_CYCLES, 768, 4, 0)
+    modulator = model.Modulator(actions, 1200).run()
+    anchors = [(anchor.tick, anchor.fraction) for anchor in modulator.channels[0].anchors]
+    assert anchors == [(233, 0), (489, 0), (745, 24), (1001, 24)], anchors
+
+
+def test_frame_takes_last_fraction():
+    # burst A is released at 24/32, then the fraction alone moves to 9/32 before burst B of the same frame
+    actions = scdma_actions(24)
+    scdma_burst(actions, 100 * model.TICK_CYCLES, 768, 4, 0)
+    actions.append(dict(kind="write", cycle=500 * model.TICK_CYCLES,
+                        address=model.top_channel_address(0, model.TOP_TIMING_OFFSET), data=(5 << 5) | 9))
+    scdma_burst(actions, 510 * model.TICK_CYCLES, 768, 4, 64)
+    for timing in ("early", "late"):
+        modulator = model.Modulator(actions, 1200, timing).run()
+        anchors = [(anchor.tick, anchor.fraction) for anchor in modulator.channels[0].anchors]
+        fractions = [burst.fraction for burst in modulator.bursts]
+        assert fractions == [24, 9], (timing, fractions)
+        assert anchors == [(233, 0), (489, 0), (745, 9), (1001, 9)], (timing, anchors)
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 

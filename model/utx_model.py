@@ -535,11 +535,11 @@ class ChannelState:
         self.free_cycle = 0
 
         # chain configuration of the burst in use
-        self.chain_fraction = 0
         self.chain_mt = 0
         self.chain_eq = 0
 
-        # S-CDMA frames
+        # S-CDMA frames, and the fraction of the last burst released into one
+        self.frame_fraction = 0
         self.fill = None
         self.fill_bursts = []
         self.idle_start_tick = None
@@ -689,10 +689,13 @@ class Modulator:
                 channel.ch_cfg = data & 0x1FFF
                 self.frame_grid_restart(channel)
             elif offset == TOP_TIMING_OFFSET:
+                moved = (data >> 5) != channel.offset_ticks
                 channel.timing_offset = data
                 # Allow the write on a busy TDMA channel, whose bursts latch the
-                # offset at release. Only an S-CDMA frame grid has to be idle.
-                if channel.config["mode"] == 1:
+                # offset at release. Only an S-CDMA frame grid has to be idle, and
+                # only when the integer part moves it, since the fraction also
+                # travels with each burst.
+                if channel.config["mode"] == 1 and moved:
                     self.frame_grid_restart(channel)
             return
         if 0x800 <= address < 0x1000:
@@ -886,11 +889,11 @@ class Modulator:
 
         # launch the filled buffer
         # A frame that no burst wrote sends zero, since every fill frame starts
-        # with its words cleared. The fraction of the last burst stays in use.
+        # with its words cleared. It keeps the fraction of the frame before it,
+        # because that frame's last chips are still in the interpolator.
         frame_chips = None
         if bursts:
             first = bursts[0]
-            channel.chain_fraction = first.fraction
             channel.chain_mt = first.mt
             channel.chain_eq = first.eq
             idle = self.channel_idle(channel, cycle)
@@ -918,7 +921,7 @@ class Modulator:
                 return (0, 0)
             return chips[index]
 
-        self.set_anchor(channel, tick, config["k"], channel.chain_fraction, source)
+        self.set_anchor(channel, tick, config["k"], channel.frame_fraction, source)
 
         # start the next fill frame
         channel.fill = [(0, 0)] * (intervals * 128)
@@ -985,7 +988,6 @@ class Modulator:
         if channel.busy_until_cycle > cycle:
             raise ModelError(f"{burst.describe()} released while the previous burst is on air")
         idle = self.channel_idle(channel, cycle)
-        channel.chain_fraction = burst.fraction
         channel.chain_mt = burst.mt
         channel.chain_eq = burst.eq
         self.burst_start(channel, tick, idle)
@@ -1033,6 +1035,8 @@ class Modulator:
         if channel.idle_start_tick == tick:
             raise TimingAmbiguity(f"{burst.describe()} released on the tick of an idle burst start")
         self.latch(channel, burst)
+        # The frame takes the fraction of the last burst released into it. TDMA bursts leave it alone.
+        channel.frame_fraction = burst.fraction
         config = channel.config
         capacity = (1 << config["size"]) * 128
         burst.state = "released"

@@ -105,12 +105,12 @@ fails = "bench:run/test=frames"
 [[fault]]
 name = "fraction_not_applied"
 patch = "signoff/faults/fraction_not_applied.patch"
-fails = "bench:run/test=ranging"
+fails = "bench:run/test=ranging+offset"
 
 [[fault]]
 name = "tdma_fraction_from_descriptor"
 patch = "signoff/faults/tdma_fraction_from_descriptor.patch"
-fails = "bench:run/test=ranging"
+fails = "bench:run/test=ranging+offset"
 
 # the bench takes a uniform delay for a shifted window, so the latency checks bound into the RTL stand in
 [[fault]]

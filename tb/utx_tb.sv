@@ -179,6 +179,8 @@ module utx_tb;
   logic last_axil_phase;
   int tready_low_cycles;
   int bist_quiet;
+  int output_clear_checks;
+  int output_clear_judged;
 
   // own copy of the timebase
   bit release_stage;
@@ -245,6 +247,10 @@ module utx_tb;
     end
     if (u_dac.core_reset_violations != 0) begin
       fail($sformatf("dac_data non-zero after %0d DAC edges inside rst_n", u_dac.core_reset_violations));
+    end
+    if (output_clear_checks != 0) begin
+      say($sformatf("dac_data checked at %0d falls of rst_n, %0d of them from a non-zero sample", output_clear_checks,
+                    output_clear_judged));
     end
     $display("FIGURE cycles %0d", core_cycles);
     if (error_count == 0) begin
@@ -399,6 +405,41 @@ module utx_tb;
     end
     last_axil_phase = axil_phase;
     bist_quiet = bist_mode ? 0 : bist_quiet + 1;
+  end
+
+  // rst_n clears dac_data asynchronously with the FIFO read side, so the port reads zero in the time step in which
+  // rst_n falls. Falls that meet a zero output are counted apart, since they cannot show a missing clear.
+  task automatic check_output_clear();
+    logic [11:0] held;
+    real fall_ns;
+    bit edge_first;
+
+    held = dac_data;
+    fall_ns = $realtime;
+    edge_first = 1'b0;
+    fork
+      wait (dac_data === 12'd0);
+      begin
+        @(posedge dac_clk);
+        edge_first = 1'b1;
+      end
+    join_any
+    disable fork;
+
+    output_clear_checks++;
+    if (held !== 12'd0 && !$isunknown(held)) begin
+      output_clear_judged++;
+    end
+    if (edge_first || dac_data !== 12'd0) begin
+      fail($sformatf("dac_data still %0d at the first dac_clk edge after rst_n fell at %0.3f ns, expected zero at once",
+                     $signed(dac_data), fall_ns));
+    end
+  endtask
+
+  always @(negedge rst_n) begin
+    if (checks_on) begin
+      check_output_clear();
+    end
   end
 
   // waiting
@@ -1058,6 +1099,7 @@ module utx_tb;
     int offset;
     int line;
     longint start_cycle;
+    int tready_low_start;
 
     load_case(name, ok, count, first);
     if (!ok) begin
@@ -1068,6 +1110,7 @@ module utx_tb;
     power_up();
     arm_anchor(first);
     start_cycle = core_cycles;
+    tready_low_start = tready_low_cycles;
 
     done = 1'b0;
     line = 0;
@@ -1085,9 +1128,9 @@ module utx_tb;
     wait_stream_idle();
     say($sformatf("%s: %0d commands done in %0d cycles, TS %0d; waiting for the DAC window", name, line,
                   core_cycles - start_cycle, ts));
-    if (tready_low_cycles != 0) begin
+    if (tready_low_cycles != tready_low_start) begin
       fail($sformatf("%s: s_axis_tready low in %0d cycles although the MAC kept the s_axis_space rules", name,
-                     tready_low_cycles));
+                     tready_low_cycles - tready_low_start));
     end
     check_window(name, first, count, mismatches, offset);
 
@@ -1099,7 +1142,7 @@ module utx_tb;
   function automatic bit known_case(input string name);
     case (name)
       "workload", "ranging", "late", "frames", "unfinished", "framing", "commit", "rates", "underrun", "overflow",
-      "offset": begin
+      "offset", "fraction": begin
         return 1'b1;
       end
       default: begin
@@ -1108,9 +1151,40 @@ module utx_tb;
     endcase
   endfunction
 
-  // Run the cases of a name such as late+underrun in order, each from its own power-up. Sign-off allows twelve
-  // runs, so a case that adds to the subject of another shares its run.
-  task automatic run_cases(input string names);
+  function automatic bit known_part(input string name);
+    case (name)
+      "resets", "ports", "bist", "bist_stuck": begin
+        return 1'b1;
+      end
+      default: begin
+        return known_case(name);
+      end
+    endcase
+  endfunction
+
+  task automatic run_part(input string name);
+    case (name)
+      "resets": begin
+        run_resets();
+      end
+      "ports": begin
+        run_ports();
+      end
+      "bist": begin
+        run_bist();
+      end
+      "bist_stuck": begin
+        run_bist_stuck();
+      end
+      default: begin
+        run_case(name);
+      end
+    endcase
+  endtask
+
+  // Run the parts of a name such as late+underrun in order, each from its own reset. Sign-off allows twelve
+  // runs, so a part that adds to the subject of another shares its run.
+  task automatic run_parts(input string names);
     string parts [$];
     int from;
     from = 0;
@@ -1121,7 +1195,7 @@ module utx_tb;
       end
     end
     foreach (parts[i]) begin
-      if (!known_case(parts[i])) begin
+      if (!known_part(parts[i])) begin
         fail($sformatf("unknown test %s", names));
         return;
       end
@@ -1132,7 +1206,7 @@ module utx_tb;
         @(posedge clk);
         #(grid_offset(2));
       end
-      run_case(parts[i]);
+      run_part(parts[i]);
     end
   endtask
 
@@ -1814,7 +1888,7 @@ module utx_tb;
     logic [31:0] value;
     real length;
 
-    watchdog_cycles = 100000;
+    watchdog_cycles = core_cycles + 100000;
     power_up();
     check_axil_phase("after power-up");
 
@@ -1856,7 +1930,7 @@ module utx_tb;
     longint started;
     logic [31:0] value;
 
-    watchdog_cycles = 300000;
+    watchdog_cycles = core_cycles + 300000;
     power_up();
     expect_reg(BIST_STATUS_ADDRESS, 32'd0, "BIST_STATUS before BIST");
 
@@ -1917,7 +1991,7 @@ module utx_tb;
       return;
     end
     wanted = {planted, 14'd0, planted != 16'd0, 1'b1};
-    watchdog_cycles = 300000;
+    watchdog_cycles = core_cycles + 300000;
     power_up();
     expect_reg(BIST_STATUS_ADDRESS, 32'd0, "BIST_STATUS before BIST");
 
@@ -2211,8 +2285,9 @@ module utx_tb;
     bit window_ok;
     int data;
     int reference_count;
+    int judged_start;
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = core_cycles + 200000;
     fill_payload(2);
 
     // an undefined start: no reset, random beats, then both resets at their minimum length
@@ -2245,12 +2320,20 @@ module utx_tb;
     end
 
     // rst_n alone in each cycle of the tick
+    judged_start = output_clear_judged;
     for (int i = 0; i < 13; i++) begin
       burst_in_flight();
       wait_phase(0);
       say($sformatf("resets: rst_n at cycle %0d of the tick", i));
       core_reset(1'b0, grid_offset(10 * i + random_range(0, 9)), $sformatf("rst_n at cycle %0d", i));
       compare_reference($sformatf("burst after rst_n at cycle %0d", i));
+    end
+
+    // Require most falls to meet a non-zero sample, since a zero output proves nothing about the clear
+    say($sformatf("resets: %0d of 13 rst_n falls met a non-zero dac_data", output_clear_judged - judged_start));
+    if (output_clear_judged - judged_start < 10) begin
+      fail($sformatf("resets: only %0d of 13 rst_n falls in a burst met a non-zero dac_data",
+                     output_clear_judged - judged_start));
     end
 
     // both resets together
@@ -2276,6 +2359,8 @@ module utx_tb;
     last_axil_phase = 1'b0;
     tready_low_cycles = 0;
     bist_quiet = 0;
+    output_clear_checks = 0;
+    output_clear_judged = 0;
     ts_load_request = 0;
     ts_load_served = 0;
     ts_load_value = '0;
@@ -2328,23 +2413,7 @@ module utx_tb;
       watch_time();
     join_none
 
-    case (test_name)
-      "resets": begin
-        run_resets();
-      end
-      "ports": begin
-        run_ports();
-      end
-      "bist": begin
-        run_bist();
-      end
-      "bist_stuck": begin
-        run_bist_stuck();
-      end
-      default: begin
-        run_cases(test_name);
-      end
-    endcase
+    run_parts(test_name);
     finish_run();
   end
 
