@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements for faults in normal operation, at limits, in error cases and across mode changes, and its budgets were recomputed. Each row gives a failing case, its severity, the fix that the plan now carries or the reason why there is none, and the testbench run or flow run that covers it. Bench runs are named by their ``+test`` plusarg. Rows S1 to S5 come from a second reading of the plan after the first fixes. Rows P1 to P7 come from a review of the first full pass, top run 7 and partition run 6, before release 1.0. Rows Q1 to Q6 come from a review of release 1.0 and its RTL. P5, Q5 and Q6 are open, and their rows give the reason.
+The plan was read against the requirements for faults in normal operation, at limits, in error cases and across mode changes, and its budgets were recomputed. Each row gives a failing case, its severity, the fix that the plan now carries or the reason why there is none, and the testbench run or flow run that covers it. Bench runs are named by their ``+test`` plusarg. Rows S1 to S5 come from a second reading of the plan after the first fixes. Rows P1 to P7 come from a review of the first full pass, top run 7 and partition run 6, before release 1.0. Rows Q1 to Q6 come from a review of release 1.0 and its RTL, and rows Q7 and Q8 from a review of release 1.1's RTL. P5, Q5 and Q6 are open, and their rows give the reason.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ The plan was read against the requirements for faults in normal operation, at li
    * - Q1
      - Judgement c reads the integer part of ``TIMING_OFFSET`` in phase c of the tick (the S-CDMA grid copy one cycle earlier), and the release takes the fraction in phase 8. A write that landed between them released the burst on the old integer part with the new fraction, or, where the new integer part released it in that tick, dropped it as late at the next judgement. Ranging software writes offsets while bursts flow and cannot see the tick phase.
      - serious
-     - The register block takes a ``TIMING_OFFSET`` write only at the end of phase 9 or 10, after the tick's judgements, so every judgement reads one whole offset. The window is a register beside the register block, and the write's response can come up to 12 core cycles later. Release 1.1 makes the fix in metal only, on spare cells (``runs/eco_offset.rst``).
+     - The register block takes a ``TIMING_OFFSET`` write only at the end of phase 9 or 10, after the tick's judgements, so every judgement reads one whole offset. The window is a register beside the register block, and the write's response can come up to 12 core cycles later. Release 1.1 made the fix in metal only, on spare cells (``runs/eco_offset.rst``). It is now part of ``rtl/``, which the next layout is built from (``runs/top_route_10.rst``).
      - ``offset`` in the run ``ranging+offset`` (26 writes on each of channels 3 and 0, one cycle later against the release tick in each step, each moving ``Oi`` by one tick and changing ``Of``) and the assertion in ``utx_timestamp_checks``. Both fail on release 1.0's RTL (``runs/offset_case.rst``).
    * - Q2
      - Surviving mutants named cases that the bench lacked: a TDMA underrun followed by another burst on the channel (mutant 90 of the partition's draw), an S-CDMA burst past position K x 128 with another burst of the frame behind it (mutant 107), a write with strobes 1110 (mutant 12 of the top's draw), and CIC saturation just above negative full scale (mutant 6). A design bug at those places would have survived as well.
@@ -160,10 +160,20 @@ The plan was read against the requirements for faults in normal operation, at li
    * - Q5
      - The partition's hold at fast is +0.008 ns, on frame buffer 0's byte-mask input ``A_BM[50]``, which the flow's hold repair did not reach in chan_route_8 for a cause not found. The flow's fast corner reads the SRAM view at -55 C, and which SRAM view sign-off reads at fast was not checked, so the two can disagree on that pin.
      - minor
-     - Not fixed in release 1.1. That release is a metal-only change, which must leave the partition and the top's base layout as release 1.0 built them (``scripts/check_base.py``). The item stays open until the partition is next rebuilt, when the flow's fast SRAM view is to be aligned with sign-off's.
+     - Not fixed. Release 1.1 was a metal-only change, which left the partition as release 1.0 built it. The partition was rebuilt for the RTL fixes of rows Q7 and Q8 alone (chan_route_9), with the flow settings unchanged, and its hold at fast came out at +0.055 ns. The flow's fast SRAM view is still to be aligned with sign-off's.
      - Partition sign-off hold at fast, +0.008 ns in release 1.0. Open.
    * - Q6
      - The top closes only after six scripted ECO rounds, each mending what the one before left, because the base flow's tree does not route round the queue SRAMs. A derivative outline would need new rounds by hand.
      - minor
-     - Not fixed in release 1.1, for the reason given in Q5. The item stays open until the top is next rebuilt, when the clock step's detour and trunk repeaters are to be folded into the base flow.
+     - Not fixed. The top's rebuild for rows Q7 and Q8 (top_route_10) kept the six rounds and has not yet routed. Folding the clock step's detour and trunk repeaters into the base flow is still to be done.
      - A top base flow that closes with at most one ECO round. Open.
+   * - Q7
+     - An S-CDMA anchor cleared the frame's timing fraction, so a frame with no burst reached its anchor with fraction 0. The last ``RRC_SPAN/2 + 1 + mt`` chips of the frame before it, still in the pre-equalizer and the shaping interpolator, then went out up to 31/32 tick from their ranged time, at the end of every grant whose fraction is not 0.
+     - serious
+     - The mapper keeps the fraction of the last burst released into a frame until the next one, and only reset clears it. A frame without a burst keeps the fraction of the frame before it, in the RTL, the reference model and the plan (section Shaping interpolator).
+     - ``fraction``, in the run ``resets+fraction``: one burst at ``Oi`` 5 and ``Of`` 24/32 with nothing after it on channel 0, and a frame with bursts at two fractions on channel 1. The RTL before the fix gave 644 mismatches from the empty frame's anchor on.
+   * - Q8
+     - ``dac_data`` was reset by ``dac_rst_n`` alone, while ``rst_n`` cleared the FIFO read pointer and flags that drive it asynchronously. A ``dac_clk`` edge inside that clear could send one sample of any value up to full scale, or a metastable one, to the DAC. In the same way ``dac_rst_n`` cleared the FIFO's overflow and underflow pulses asynchronously while ``IRQ_STATUS`` samples them under ``rst_n``.
+     - serious
+     - ``dac_data`` takes the FIFO read side's reset, so either reset clears it at once. ``dac_rst_n`` reaches the FIFO's write side through two plain ``clk`` flip-flops, so that the pulses are cleared on a clock edge and their paths into ``IRQ_STATUS`` are timed.
+     - Both ``resets`` runs: at every fall of ``rst_n``, ``dac_data`` must read zero before the next ``dac_clk`` edge (13 falls in a burst each). The RTL before the fix failed 13 times in each. No run shows the write side's change, which a zero-delay simulation cannot tell apart. Sign-off's ``crossings`` and ``timing`` judge its structure and paths.

@@ -198,7 +198,7 @@ The head burst of queue c is judged in every tick that begins with its two heade
 
 FL is the S-CDMA frame length, ``K x 128 x 2^(k+1)`` ticks with K = 2^(frame size code), K = 1 to 16. A dropped burst's words are read out of the queue and thrown away. The late count of the channel increments and ``IRQ_STATUS.late[c]`` is set.
 
-Channel timing offset and configuration are latched for each burst at its release. The fraction ``Of`` travels with the burst (descriptor bits 31:27), so the integer and the fraction of one offset act on the same burst. An S-CDMA frame whose bursts were released with different fractions takes the fraction of the last one. A frame that holds no burst keeps the fraction of the frame before it, so the last chips of a burst leave the interpolator at their own burst's fraction.
+Channel timing offset and configuration are latched for each burst at its release. The fraction ``Of`` travels with the burst (descriptor bits 31:27), so the integer and the fraction of one offset act on the same burst. An S-CDMA frame whose bursts were released with different fractions takes the fraction of the last one. A frame that holds no burst keeps the fraction of the frame before it, so the last chips of a grant leave the interpolator at their own burst's fraction. When the next frame holds a burst with another fraction, the chips of the frame before it that are still in the interpolator go on at the new fraction, and the same holds for back-to-back TDMA bursts.
 
 A ``TIMING_OFFSET`` write acts whole, in whatever cycle of the tick it arrives. The register block takes it only at the end of phase 9 or 10 of a tick, after every judgement of that tick has read its offset, so the new value is first read, integer and fraction together, by the channel's judgement in the next tick. A write whose address and data are both held by the end of phase 8 is taken in that tick if no other transfer is then in service, up to its response handshake. Otherwise it waits for the first window after that. Its response, and any transfer behind it, can therefore come up to 12 core cycles later than for another top register. Writes to the other registers are not held.
 
@@ -273,6 +273,8 @@ Channel behaviour
 A channel sends zero when it has no burst. In TDMA the symbol clock starts on ``sync_tick``: symbol j of the burst is due at the mapper's output ``26 + j x 26 x 2^k`` cycles after it. A symbol that is not ready by then is sent as zero, together with every later symbol of that burst, the burst's remaining words are drained, and ``STATUS.underrun`` is set. A TDMA burst of length 0 sends nothing. Its ``sync_tick`` swaps a pending commit, and the NCO and the idle time stay as they were.
 
 In S-CDMA the buffers swap on every ``sync_tick``. The mapper clears the first K x 16 words of the buffer that it fills, then writes each symbol of a burst at position ``first_symbol + j``. A burst that has not finished at the swap, or whose next position is K x 128 or more, ends there. Its remaining words are drained and ``STATUS.frame`` is set. Symbols that were not written are spread as zero.
+
+The clear takes K x 16 cycles from the ``sync_tick``. After it the mapper writes one symbol a core cycle, since a burst's words reach it faster than any modulation uses them. The reference model allows as little as one symbol a tick and counts the clear from the release, and on that bound a burst of n symbols whose words are in its queue is written whole when it is released at least n + 3 + ceil(16 K / 13) ticks before its fill frame ends. A later release can be cut at the swap.
 
 Registers
 ---------
@@ -395,7 +397,7 @@ At ``0x800 + 0x200 x c + 4 x a`` for channel c, reached over the configuration b
 Requests that meet
 ------------------
 
-This section gives the outcome wherever two requests can meet on one register, memory word or resource. Bench runs are named by their ``+test`` plusarg, and a run such as ``late+underrun`` runs both cases in order, each from its own power-up. The checks are SystemVerilog assertions in ``tb/utx_interface_checks.sv``, bound into the RTL of the top. Sign-off does not accept a bind in the main testbench, because it reaches inside the design, so an extra bench in ``signoff/utx_top.toml`` and in the ECO's ``signoff/utx_top-offset.toml`` repeats the twelve runs with the checks in place, and the coverage and mutant checks run it. Each check prints a line starting with ``checks:`` when the meeting it watches occurs, so a run's log shows whether it was reached. Each check was seen to fail once on a copy of the RTL with a fault planted for it.
+This section gives the outcome wherever two requests can meet on one register, memory word or resource. Bench runs are named by their ``+test`` plusarg, and a run such as ``late+underrun`` runs both cases in order, each from its own power-up. The checks are SystemVerilog assertions in ``tb/utx_interface_checks.sv``, bound into the RTL of the top. Sign-off does not accept a bind in the main testbench, because it reaches inside the design, so an extra bench in ``signoff/utx_top.toml`` repeats the twelve runs with the checks in place, and the coverage and mutant checks run it. Each check prints a line starting with ``checks:`` when the meeting it watches occurs, so a run's log shows whether it was reached. Each check was seen to fail once on a copy of the RTL with a fault planted for it.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +471,7 @@ This section gives the outcome wherever two requests can meet on one register, m
      - ``resets``
    * - ``rst_n`` during a burst on air
      - The output ends. The next burst after the reset is sent as if from power-up.
-     - ``resets`` (``rst_n`` in each of the 13 cycles of a tick, and with ``dac_rst_n``)
+     - ``resets`` (``rst_n`` in each of the 13 cycles of a tick, and with ``dac_rst_n``). At every fall of ``rst_n``, ``dac_data`` must read zero before the next ``dac_clk`` edge.
    * - ``rst_n`` with a commit pending or the second set active
      - ``EQ_CTRL`` returns to 0: no commit pending, words 0 to 23 active, whichever set they hold.
      - ``ports`` reads ``EQ_CTRL`` as 0 after ``rst_n``. No run resets with a commit pending or the second set active.

@@ -37,7 +37,6 @@ module utx_dac_fifo_tb;
     .underflow   (underflow),
     .dac_clk     (dac_clk),
     .read_rst_n  (read_rst_n),
-    .dac_rst_n   (read_rst_n),
     .dac_data    (dac_data)
   );
 

@@ -24,6 +24,10 @@ switch $picture {
     gui::set_display_controls "Shape Types/Routing/*" visible true
     gui::set_display_controls "Nets/Clock" visible true
   }
+  markers {
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+  }
   offset {
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Shape Types/Routing/*" visible true
@@ -52,7 +56,13 @@ if {$picture eq "offset"} {
   }
 }
 
-# Save the whole die at 4 um a pixel, or the fix's part of the south band at 0.5 um
+# Load a router's markers, such as a detailed route's report of an iteration
+if {$picture eq "markers"} {
+  set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] route $::env(PICTURE_MARKERS)]
+  gui::select_marker_category $category
+}
+
+# Save the whole die at 4 um a pixel, the fix's part of the south band, or u_queue1 and the strip above it
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set um [$block getDbUnitsPerMicron]
@@ -60,6 +70,9 @@ set area [list 0 0 [expr {[$die xMax] / double($um)}] [expr {[$die yMax] / doubl
 set resolution 4.0
 if {$picture eq "offset"} {
   set area {600 190 1700 320}
+  set resolution 0.5
+} elseif {$picture eq "markers"} {
+  set area {1000 200 1900 560}
   set resolution 0.5
 }
 puts "Writing $path"
