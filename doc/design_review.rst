@@ -161,7 +161,7 @@ The plan was read against the requirements for faults in normal operation, at li
      - The partition's hold at fast is +0.008 ns, on frame buffer 0's byte-mask input ``A_BM[50]``, which the flow's hold repair did not reach in chan_route_8 for a cause not found. The flow's fast corner reads the SRAM view at -55 C, and which SRAM view sign-off reads at fast was not checked, so the two can disagree on that pin.
      - minor
      - Not fixed. Release 1.1 was a metal-only change, which left the partition as release 1.0 built it. The partition was rebuilt for the RTL fixes of rows Q7 and Q8 alone (chan_route_9), with the flow settings unchanged, and its hold at fast came out at +0.055 ns. The flow's fast SRAM view is still to be aligned with sign-off's.
-     - Partition sign-off hold at fast, +0.008 ns in release 1.0. Open.
+     - Partition sign-off hold at fast, +0.008 ns in release 1.0 and +0.055 ns in chan_route_9 (``runs/chan_route_9.rst``). Open.
    * - Q6
      - The top closes only after six scripted ECO rounds, each mending what the one before left, because the base flow's tree does not route round the queue SRAMs. A derivative outline would need new rounds by hand.
      - minor

@@ -203,7 +203,7 @@ Mutant 12 of the top's draw takes a write with strobes 1110 as complete. The run
 
 The scores below come from ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/strobe_mutants`` and the same for ``signoff/utx_chan.toml`` with ``--out build/signoff/strobe_mutants_chan``. Both draws are sign-off's own, with no ``--seed``. Both hold the same 50 mutants as in the runs mutants_top and mutants_chan, and the partition's verdicts did not change. Between those runs and these, the ``TIMING_OFFSET`` write window in ``utx_scheduler`` became a register, which moved that file's mutants in the top's draw down by three lines and added none.
 
-Since commit 18d0adb the fix is a patch on release 1.0's RTL, and the top's coverage and mutants are judged on the ECO's configuration, ``signoff/utx_top-offset.toml`` (``make bench-offset``). Its release run of 27 December (``runs/eco_patch.rst``) drew the same mutants and gave the same scores at the top, 26 of 30 and 19 of 20 by the design's bench, with the survivors 6, 9, 19, 30 and 101.
+The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The scores above are release 1.1's, on the RTL before the fixes of rows Q7 and Q8. The partition's release run on the current RTL (chan_route_9) gave the same scores and survivors. The top's draw on the current RTL has not been scored yet.
 
 .. list-table::
    :header-rows: 1

@@ -236,5 +236,25 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 0
      - 21,455 (top, placed, none added)
      - 429,407
+   * - chan_route_9
+     - utx_chan
+     - ``make views THREADS=12`` on e670fc9's RTL (rows Q7 and Q8) in a build folder that started empty; ``signoff run --release`` SIGNOFF PASS, 31 checks (chan_route_9.rst)
+     - +0.230
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 32,040
+     - 527,700
+   * - top_route_10
+     - utx_top
+     - ``make top THREADS=12`` on the same RTL and chan_route_9's views: global routes with no overflow, detailed route stalled over ``u_queue1``'s SRAM and stopped with 122 violations; no ECO round (top_route_10.rst)
+     - not read after routing
+     - not read
+     - not read
+     - 0
+     - 122 (router)
+     - not read
+     - not read
 
-Testbench runs that decided something are recorded beside the flow runs: ``offset_case.rst`` (the ``TIMING_OFFSET`` case on release 1.0 and on the fix of 59e12ad).
+Testbench runs that decided something are recorded beside the flow runs: ``offset_case.rst`` (the ``TIMING_OFFSET`` case on release 1.0 and on the fix of 59e12ad) and ``fraction_reset_case.rst`` (the ``fraction`` case and the ``rst_n`` clear of ``dac_data`` on release 1.1's RTL and on the fixes).

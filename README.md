@@ -4,21 +4,36 @@ Giulianova-UTX is the four-channel upstream burst modulator of a DOCSIS 3.0 cabl
 
 ![Merged GDS of the top with the four partitions along the north edge (release 1.0, fill and the metals above Metal4 hidden)](runs/release_1_0_layout.png)
 
-Release 1.1 is commit 0193396. It is release 1.0 with one functional fix, made in metal only on release 1.0's masks. A `TIMING_OFFSET` write that landed between a channel's judgement and the release met that judgement with the old integer part and the new fraction (`doc/design_review.rst`, row Q1, bench case `offset`). The RTL now takes such a write only at the end of phase 9 or 10 of the tick (`doc/interface.rst`, section Timebase and release). `make top` builds the fix after ECO round 6 as the stage `top-offset` (variant `eco_offset`, `flow/utx_top/eco_offset.tcl`), which rewires 19 spare cells in seven spare groups and routes again only the 40 nets whose pins changed. Sign-off judges that layout against the patched RTL's netlist (`make top-resynth`) and checks with `frozen` that the base layers, pins, pin order and outline are release 1.0's. Both levels gave SIGNOFF PASS with the release bars: the partition with 31 checks and the top with 33, among them `frozen` (0 cells added, removed, moved or resized), `equiv`, `rtl`, `levels` and `record`. `runs/signoff.csv` holds this build's figures (`runs/release_1_1.rst`, closing lines in `runs/release_1_1_signoff.txt`).
+Release 1.1 is commit 0193396. It is release 1.0 with one functional fix, made in metal only on release 1.0's masks: a `TIMING_OFFSET` write is taken only at the end of phase 9 or 10 of the tick, so that every judgement reads one whole offset (`doc/design_review.rst`, row Q1). `make release THREADS=12` ran at 0193396 in a fresh clone with an empty build folder and gave SIGNOFF PASS for the partition with 31 checks and for the top with 33, among them `frozen`, `equiv`, `rtl`, `levels` and `record` (`runs/release_1_1.rst`). The own checks passed 8 of 9, with the spares check a miss (below), so release 1.1 is not fully signed off. Release 1.0 is commit ea9a85b (`runs/release_1_0.rst`). To build either release again, check out its commit in a clean clone and run `make release THREADS=12`.
 
-`make release THREADS=12` ran at 0193396 in a fresh clone with an empty build folder on 27 December, from 01:38 to 07:05 for both levels' release runs (`runs/release_1_1.rst`, section Clean-folder release at 0193396). It rebuilt the partition, the top's base, its six ECO rounds and the fix stage; `scripts/check_base.py` found the partition and round 6 equal to release 1.0's. `signoff run --release` gave SIGNOFF PASS for the partition with 31 checks and SIGNOFF PASS with 33 checks for the top. The recording runs beside them wrote figures equal to the committed `runs/signoff.csv`. The own checks passed 8 of 9, with the spares check a miss (below), so `make release` exited 2 at its last step, and `make handoff` passed (78 files, its manifest on the clean commit). An earlier sign-off of the same layout at 51244e2, in a build folder that kept release 1.0's partition and top, gave the same verdicts and figures.
+## Current state
 
-The fix is an ECO on the frozen design. `rtl/` holds release 1.0's RTL as it froze it, and `make top` builds release 1.0's layout from it. The fix's RTL change is `eco/offset/rtl.patch`, which `make eco-offset-rtl` applies with no fuzz to copies of the three files that it names, in `build/eco/offset`. `designs/utx_top-offset.json` is the ECO's design: those copies in place of the three files, and the bench with the `offset` case. `signoff/utx_top-offset.toml` is the ECO's sign-off configuration: the top's limits, the `[frozen]` table, and goals of its own (no cell added, removed, moved or resized, at most 100 nets routed again). `signoff/utx_top.toml` judges the frozen design, round 6's layout against release 1.0's netlist; its bench leaves out the `offset` case, which fails on release 1.0's RTL. This layout of the files came after the release 1.1 sign-off above, which ran with the fixed RTL in `rtl/` and release 1.0's three files in `rtl/release_1_0/` (`runs/eco_patch.rst`).
+This commit is not a release. `rtl/` is release 1.0's RTL with three changes, and both levels are being laid out anew from it:
 
-Changes from release 1.0: `eco/offset/rtl.patch` (the write window in `utx_regs`, `utx_scheduler` and `utx_top`) with `designs/utx_top-offset.json` and `signoff/utx_top-offset.toml`, the stages `eco-offset-rtl`, `top-offset` and `top-resynth`, the bench cases `offset`, `underrun` and `overflow` with strobe patterns in `ports` (`runs/mutant_cases.rst`), and AXI4-Lite arcs on `clk` in the top's Liberty (`doc/handoff_views.rst`). Release 1.0 is commit ea9a85b. Its `make release THREADS=12` gave SIGNOFF PASS for the partition (31 checks) and the top (32 checks), the own checks passed 9 of 9 and `make handoff` wrote the 72 hand-off views, in a build folder that kept the partition's and the top's base flow from an earlier rebuild (`runs/release_1_0.rst`). To build release 1.0 again, run `git checkout ea9a85b` and `make release THREADS=12` in a clean clone. The table below gives release 1.1's figures unless a row names another run.
+- the `TIMING_OFFSET` write window of release 1.1 (row Q1), which release 1.1 made in metal only;
+- an S-CDMA frame with no burst keeps the fraction of the frame before it, so the last chips of a grant leave the shaping interpolator at their own burst's phase (row Q7, bench case `fraction`);
+- `dac_data` takes the FIFO read side's reset, so it goes to zero as soon as either reset asserts, and `dac_rst_n` reaches the FIFO's write side through two `clk` flip-flops, so that the FIFO flags that `IRQ_STATUS` samples are cleared on a clock edge (row Q8).
 
-Still open in release 1.1:
+The bench checks for Q7 and Q8 each failed on the RTL before its fix and pass after it (`runs/fraction_reset_case.rst`). Before the new checks were added, the top's bench passed 16 of 16 items on the fixed RTL. With them, the partition's release run below, whose bench is the same top-level testbench, passed 15 of 15, and `make bench-extra` passed the DAC FIFO bench and the latency checks on all twelve runs.
 
-- The spares check fails on the fixed layout (`signoff/pending`, key `spares`). 1,054 of the top's 19,905 cells have no complete spare group within 150 um, because the fix used cells of six groups (`runs/eco_offset.rst`). Since the project's own checks must pass as well, release 1.1 is not fully signed off until this is settled.
-- The ECO's layout of the files (`eco/offset`, `signoff/utx_top-offset.toml`) came after the release 1.1 sign-off. On the same build folder, `signoff run signoff/utx_top-offset.toml --release` gave SIGNOFF PASS with 33 checks, among them `frozen`, `equiv`, `rtl`, `faults` (13 of 13), `goals` (10 of 10, with the ECO's five) and `record` (`runs/eco_patch.rst`). The clean-folder release ran at 0193396, before this change, and its final layout files equal the ones that this run judged (odb, DEF and netlist byte for byte, GDS with time stamps cleared). No `make release` has run with the ECO's layout of the files yet. Its `levels` check read the partition's release 1.1 report, and the frozen design's configuration ran only its bench (16 of 16).
-- The review's items P5 (thin hold margins), Q5 (partition hold at fast on a frame buffer's byte-mask input) and Q6 (six ECO rounds) stay open, because a metal-only fix leaves the partition and the top's base as they are (`doc/design_review.rst`).
-- The partition's timing views are written with the SDC read in the same session as the model, which makes their clock-to-output arcs at slow 0.023 to 0.092 ns larger than a separate session gives (`runs/handoff_axil_arcs.rst`). They stay as release 1.0 built them.
+The partition's new layout, chan_route_9, was built by `make views THREADS=12` in a build folder that started empty. `signoff run signoff/utx_chan.toml --release` gave SIGNOFF PASS with 31 checks, among them bench 15 of 15, mutants 28 of 30 and 18 of 20, faults 8 of 8, drc, lvs and record. Setup is +0.230 ns at slow, hold +0.055 ns at fast, and power 43.28 mW (`runs/chan_route_9.rst`, `runs/signoff.csv`).
+
+The top's new layout has not routed. In top_route_10 (`runs/top_route_10.rst`) the base flow's detailed route stalled over `u_queue1`'s SRAM, where the global route had put TopMetal1 wires on neighbouring tracks that the layer's width and spacing do not allow. It still had 122 violations when it was stopped, no ECO round ran, and two trials at global routing did not clear the cause. The top is therefore not signed off on this RTL, the project's own checks have not run on a new layout, and `make handoff` has not run.
+
+Release 1.1's ECO is kept in `eco/offset/` and is used by neither the build nor CI: the RTL patch and `apply.sh`, the metal-only stage `eco_offset.tcl`, the ECO's design and sign-off configuration (`utx_top-offset.json`, `utx_top-offset.toml`) and `check_base.py`. They run at commit 4cdcd46, where they sit in `eco/`, `flow/utx_top/`, `designs/`, `signoff/` and `scripts/`.
+
+Still open:
+
+- The top's layout (above). Until it routes and passes sign-off, release 1.1 is the released design.
+- The spares check fails on release 1.1's layout (`signoff/pending`, key `spares`): 1,054 of the top's 19,905 cells have no complete spare group within 150 um, because the metal-only fix used cells of six groups (`runs/eco_offset.rst`). A new top layout has no such fix, but the check has not run on one.
+- No run shows that `dac_rst_n` now clears the FIFO's write side on a clock edge (row Q8). A zero-delay simulation cannot tell the two forms apart.
+- A frame whose burst has another fraction than the frame before it re-phases the last chips of that frame, and so do back-to-back TDMA bursts with different fractions (`doc/interface.rst`, section Timebase and release). The model does the same, so no case fails on it.
+- The review's items P5 (thin hold margins), Q5 (partition hold at fast on a frame buffer's byte-mask input) and Q6 (six ECO rounds) stay open (`doc/design_review.rst`).
+- The partition's timing views are written with the SDC read in the same session as the model, which makes their clock-to-output arcs at slow 0.023 to 0.092 ns larger than a separate session gives (`runs/handoff_axil_arcs.rst`).
 - Mutant 6 of the top's draw (`utx_cic5.sv:138`) cannot be reached by any input, and mutants 9, 30 and those listed in `doc/plan.rst` (section Mutants) survive for the reasons given there.
+- CI's command (`.ci/run`) was not run on these commits before they landed. The top's function checks on the current RTL (coverage, mutants and faults in `signoff/utx_top.toml`) did not finish before the landing either.
+
+The table gives release 1.1's figures unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,16 +64,14 @@ The project needs these tools on the path: `signoff` (the sign-off command insta
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: model unit tests, the frozen design's testbench, the ECO's testbench with coverage and mutants, the partition's testbench, partition flow through placement with `signoff --early`, top synthesis with `signoff --early`, and the floorplan check |
+| `make ci` | The test command of CI: model unit tests, the top's testbench with coverage and mutants, the partition's testbench, partition flow through placement with `signoff --early`, top synthesis with `signoff --early`, and the floorplan check |
 | `make cases` | Regenerates the testbench cases in `tests/cases/` from the reference model |
 | `make tables` | Regenerates the RRC and sine tables in `rtl/` |
-| `make chan`, `make views`, `make top` | Builds the partition to GDS, its views for the top, and the top to GDS with its six ECO rounds on the routed database, each followed by its fix stage (`make top-eco`, `top-eco-fix`, `top-eco2` to `top-eco6-fix`), then release 1.1's metal-only fix (`make top-offset`) and the netlist of the patched RTL that sign-off compares it with (`make top-resynth`). The base layout is synthesised from `rtl/`, release 1.0's RTL |
-| `make eco-offset-rtl` | Applies `eco/offset/rtl.patch` to copies of the files that it names, in `build/eco/offset` |
+| `make chan`, `make views`, `make top` | Builds the partition to GDS, its views for the top, and the top to GDS from `rtl/` with its six ECO rounds on the routed database, each followed by its fix stage (`make top-eco`, `top-eco-fix`, `top-eco2` to `top-eco6-fix`). Round 6 is the top's final layout |
 | `make handoff` | Builds the hand-off views from the final databases into `build/handoff` (see `doc/handoff_views.rst`) |
 | `make bench-extra` | Runs the DAC FIFO testbench and the bench with the latency checks bound in |
-| `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off (the partition's configuration and the ECO's, `signoff/utx_top-offset.toml`) and the project's own checks |
-| `make signoff-frozen` | Judges the frozen design, release 1.0's layout, with `signoff/utx_top.toml` |
-| `make release` | Builds every level from a clean checkout, checks that the partition and round 6 equal release 1.0's (`scripts/check_base.py`), runs `signoff run --release` for each level beside a recording run (`--record`, only the checks whose figures are recorded) that writes the level's figures to `runs/signoff.csv` (the partition's runs beside the top's flow), then the project's own checks and `make handoff`. From an empty folder it should take about 5 hours at `THREADS=12`, estimated from the stages' times in release 1.0 and release 1.1; it has not run end to end in this form |
+| `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off of both levels and the project's own checks |
+| `make release` | Builds every level from a clean checkout, runs `signoff run --release` for each level beside a recording run (`--record`, only the checks whose figures are recorded) that writes the level's figures to `runs/signoff.csv` (the partition's runs beside the top's flow), then the project's own checks and `make handoff` |
 
 `build/` holds every result and is not committed. Layout runs repeat exactly only at one thread count, and `THREADS` defaults to the release's 12. Each ECO round of `make top` is skipped when it already ran on the same input database, scripts, settings and partition views (`flow/keyed_stage.sh`), and the partition's views are copied into `build/utx_chan/views` only where their content changed (`flow/copy_changed.sh`), so that an interrupted `make signoff` goes on from the first stage that had not finished.
 
@@ -66,13 +79,13 @@ The project needs these tools on the path: `signoff` (the sign-off command insta
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file: the frozen design, release 1.0 |
-| `eco/` | The ECOs' patches to the frozen design and the script that applies them (`eco/apply.sh`) |
+| `rtl/` | SystemVerilog, one module per file |
+| `eco/offset/` | Release 1.1's metal-only ECO, outside the build and CI (see above) |
 | `tb/` | The self-checking top-level testbench |
 | `model/` | The bit-exact reference model and the case generator |
 | `tests/cases/` | Test inputs written by the project |
 | `constraints/` | SDC for each level, modes `func`, `shift` and `bist` |
-| `designs/` | The design files that sign-off and the flow read: each level's, and the ECO's (`utx_top-offset.json`) |
+| `designs/` | The design files that sign-off and the flow read, one for each level |
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts for each level |
 | `scripts/` | Table generators and the project's own checks |
 | `signoff/` | Sign-off configuration and the open items |
