@@ -26,6 +26,14 @@ Of the 231 violations of iteration 10, 123 were on Metal4 (98 shorts, most of th
 
 Over the SRAM, Metal2 to Metal4 are taken by the macro, so TopMetal1 is the only vertical layer. TopMetal1 wires are 1.64 um wide with 1.64 um spacing on a 2.28 um track pitch, so two neighbouring tracks cannot both carry a wire. The global route counts every track less the layer adjustment of 0.15, and it put wires on neighbouring tracks there: the TopMetal1 spacing markers of iteration 10 pair wires at x = 1479.72, 1482.00 and 1486.56 um. The detailed route then pushed nets down onto Metal4 across the macro's supply pins. Release 1.0's base routed with the same settings. Its placement was not compared with this one's.
 
+How many nets must cross each queue SRAM was counted on the run's ``5_1_grt.odb``, as nets with a pin within the macro's x range below it and another above it:
+
+.. code-block:: text
+
+   u_queue0   81 nets     u_queue1   186 nets     u_queue2   45 nets     u_queue3   1 net
+
+Over the 702.83 um width of ``u_queue1``, TopMetal1 at every other track gives at most 154 wires, before its supply straps. The crossings over ``u_queue1`` therefore exceed what the layer can carry, whatever the global route's adjustment.
+
 Trials
 ------
 
@@ -39,4 +47,4 @@ An obstruction on Metal4 over the SRAMs left the global route's resources as the
 What is next
 ------------
 
-The crossings come from placement: channel 1's register-bus and scheduler cells stand below the SRAM and their port registers above it. A fix should keep the cells that talk to the strip out of the band below each queue SRAM, or give the global route TopMetal1 room that it can use, and then be judged at global routing before the detailed route starts. Until the top routes, the top is not signed off on this RTL, and release 1.1 remains the released design.
+The crossings come from placement: channel 1's register-bus and scheduler cells stand below the SRAM and their port registers above it. A fix must bring the crossings over ``u_queue1`` below what TopMetal1 can carry, for example by keeping the cells that talk to the strip out of the band below each queue SRAM so that their nets turn round the queue's ends, and it should be judged at global routing, with the TopMetal1 adjustment at 0.5, before the detailed route starts. Until the top routes, the top is not signed off on this RTL, and release 1.1 remains the released design.
