@@ -203,7 +203,7 @@ Mutant 12 of the top's draw takes a write with strobes 1110 as complete. The run
 
 The scores below come from ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/strobe_mutants`` and the same for ``signoff/utx_chan.toml`` with ``--out build/signoff/strobe_mutants_chan``. Both draws are sign-off's own, with no ``--seed``. Both hold the same 50 mutants as in the runs mutants_top and mutants_chan, and the partition's verdicts did not change. Between those runs and these, the ``TIMING_OFFSET`` write window in ``utx_scheduler`` became a register, which moved that file's mutants in the top's draw down by three lines and added none.
 
-The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The scores above are release 1.1's, on the RTL before the fixes of rows Q7 and Q8. The partition's release run on the current RTL (chan_route_9) gave the same scores and survivors. The top's draw on the current RTL has not been scored yet.
+The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The scores above are release 1.1's, on the RTL before the fixes of rows Q7 and Q8. The partition's release run on the current RTL (chan_route_9) gave the same scores and survivors. On the current RTL, ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants,faults`` (out folder ``utx_top.function2``) passed bench 16 of 16, coverage at 99.6% of lines and 98.8% of branches by the design's bench, and mutants with 26 of 30 (86.7%) and 19 of 20 (95%) by the design's bench alone, with the survivors 6, 9 and 30 over all modules. It was stopped in its faults before the landing.
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,7 @@ Still open:
 - The review's items P5 (thin hold margins), Q5 (partition hold at fast on a frame buffer's byte-mask input) and Q6 (six ECO rounds) stay open (`doc/design_review.rst`).
 - The partition's timing views are written with the SDC read in the same session as the model, which makes their clock-to-output arcs at slow 0.023 to 0.092 ns larger than a separate session gives (`runs/handoff_axil_arcs.rst`).
 - Mutant 6 of the top's draw (`utx_cic5.sv:138`) cannot be reached by any input, and mutants 9, 30 and those listed in `doc/plan.rst` (section Mutants) survive for the reasons given there.
-- CI's command (`.ci/run`) was not run on these commits before they landed. The top's function checks on the current RTL (coverage, mutants and faults in `signoff/utx_top.toml`) did not finish before the landing either.
+- CI's command (`.ci/run`) was not run on these commits before they landed. On the current RTL the top's function checks passed bench 16 of 16, coverage (99.6% of lines, 98.8% of branches) and mutants (26 of 30 and 19 of 20 by the design's bench alone), and the run was stopped in its `faults` before the landing (`doc/plan.rst`, section Mutants).
 
 The table gives release 1.1's figures unless a row names another run.
 
