@@ -52,7 +52,10 @@ export CLOCK_GATE_MIN_REGISTERS = 4
 # Width and height snap to the 0.48 um site and the 0.42 um track pitch, the core to whole rows.
 export CHANNEL_WIDTH = 30
 export DIE_MARGIN = 20
-export QUEUE_STRIP = 100
+# The strip between the queues and the partitions is 140 um: at 100 um, 146 nets crossed u_queue1
+# at placement between register-block cells that spilled under it and the strip above (top_route_10),
+# and at 140 um 94 did.
+export QUEUE_STRIP = 140
 CHAN_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(CHAN_LEF) 2>/dev/null)
 DIE_SIZE := $(shell echo $(CHAN_SIZE) | awk '{w = 4 * $$1 + 3 * $(CHANNEL_WIDTH) + 2 * $(DIE_MARGIN); w = int(w / 0.48 + 0.999) * 0.48; printf "%.2f %.2f", w, int(w / 2 / 0.42 + 0.5) * 0.42}')
 export DIE_AREA = 0 0 $(DIE_SIZE)

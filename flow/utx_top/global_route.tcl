@@ -2,11 +2,15 @@
 # Metal2 carries most pin access, so it is held back most. Metal3 keeps 65% of its tracks: at 50%,
 # the east-west buses in the strip above the queues overflowed on the smaller die of run 8.
 # Placement saw only the uniform setting, or it would have inflated every cell.
+# TopMetal1 keeps half of its tracks: its wires are 1.64 um wide with 1.64 um spacing on a 2.28 um
+# pitch, so no two neighbouring tracks can both carry a wire. Over the queue SRAMs it is the only
+# north-south layer, and at 0.15 the global route filled neighbouring tracks there that the detailed
+# route could not use (top_route_10).
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
+set_global_routing_layer_adjustment TopMetal1 0.5
 
 # Protect the partitions' edges against antenna charge
 # The partition's abstract states no gate or diffusion area, so the antenna checker can't see the
