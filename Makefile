@@ -135,10 +135,6 @@ endef
 top: top-base
 	$(call eco_round,top-eco,$(TOP_RESULTS)/6_final.odb)
 	$(call eco_round,top-eco2,$(TOP_ECO_RESULTS)/6_final.odb)
-	$(call eco_round,top-eco3,$(TOP_ECO2_RESULTS)/6_final.odb)
-	$(call eco_round,top-eco4,$(TOP_ECO3_RESULTS)/6_final.odb)
-	$(call eco_round,top-eco5,$(TOP_ECO4_RESULTS)/6_final.odb)
-	$(call eco_round,top-eco6,$(TOP_ECO5_RESULTS)/6_final.odb)
 
 # Scripted fix stage on an ECO round's result, first run on top_route_9 (flow/utx_top/eco_fix.tcl):
 # routes nets left without a wire or in two or more pieces (flow/utx_top/route_opens.py lists those),
@@ -177,6 +173,8 @@ top-eco2:
 top-eco2-fix:
 	$(call eco_fix,$(TOP_ECO2_RESULTS),eco2)
 
+# Rounds 3 to 6 are not part of make top: on top_route_11's layout, round 2 is the final one. They
+# mended what the rounds before them left on top_route_9's layout, and are kept as targets of their own.
 # Third ECO round, on the second round's fixed layout (first run on top_route_9): the clock tree's
 # own buffer inputs at the end of long nets, which the flow's tree does not hold to the slew limit
 # (scripts/checks/clock_tree.py read 25 pins over 150 ps at the typical corner, worst 275 ps).
@@ -303,7 +301,7 @@ clean:
 # Hand-off views from the final databases, which must already exist
 HANDOFF_CHAN_RESULTS ?= $(CHAN_RESULTS)
 HANDOFF_CHAN_VIEWS ?= $(CHAN_VIEWS)
-HANDOFF_TOP_RESULTS ?= $(TOP_ECO6_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_ECO2_RESULTS)
 HANDOFF_OUT ?= build/handoff
 
 .PHONY: handoff

@@ -3,9 +3,9 @@ include = "signoff/utx_top.limits.toml"
 design = "designs/utx_top.json"
 patience = 4
 
-# The layout is the last ECO round's on the base layout (make top); -D eco=eco2 judges an earlier round.
+# The layout is the second and last ECO round's on the base layout (make top); -D eco=eco judges the first.
 [vars]
-eco = "eco6"
+eco = "eco2"
 
 [files]
 synth = "build/utx_top/results/ihp-sg13g2/utx_top/base/1_2_yosys.v"
