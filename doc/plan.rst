@@ -154,7 +154,7 @@ The first placed run held 31,241 cells (465,085 um2, 14.9 um2 a cell), against t
 
 The east frame buffer stands 3.98 um in from the core's east edge, so that its pin edge lies 3 um inside a 7.2 um global routing cell. Flush with the edge, its pins fell 0.22 um past a cell line, inside the macro, and each of their 41 nets overflowed at global routing. Row pieces under 14 um, such as the strip beside it, are removed, since they can hold no tap.
 
-The top is a 2:1 rectangle. The four partitions stand in a row along the north edge, 30 um apart, with ``u_chan0`` in the west, all in the same orientation so that every copy sees the same clock arrival. The row is 4 x 922.56 + 3 x 30 = 3780.24 um wide, and with the 20 um margins the die is 3820.32 x 1910.16 um (7,297,422 um2, on the site and track grid). The partitions stand at y = 506.52 um, 20.16 um below the north edge. Below each partition its burst queue (702.83 x 136.97 um) is mirrored so that its pins face the partition's ports, with a 140 um strip between them for the queue control and the partition's port registers. The strip was 80 um until top run 7. On the narrower die of run 8 the buses from the port registers, which turn south past the queues' ends, overflowed horizontally there at global routing, so the strip was widened to 100 um and global placement is kept out of the gaps between the queues by soft blockages. In top run 10, register-block cells that did not fit in that strip stood in the south band right under ``u_queue1``, and 146 nets crossed that SRAM at placement (186 at global routing) between them and the strip. Over an SRAM TopMetal1 is the only north-to-south layer, and its 1.64 um width and spacing on a 2.28 um pitch leave at most every other track, so about 154 wires fit over the queue before its supply straps, and detailed routing stalled there. With the 140 um strip, 94 nets cross ``u_queue1`` at placement and 95 at global routing (top_route_11), and global routing keeps half of TopMetal1's tracks, so that it can give the layer no more wires than it carries. The south band holds the ingress, scheduler, register block, BIST controller and the sample path, which runs west to the summer and the DAC FIFO near the southwest corner. AXI4-Stream, AXI4-Lite and test pins are on the west edge, and ``dac_data``, ``clk`` and ``dac_clk`` on the south edge near the southwest corner.
+The top is a 2:1 rectangle. The four partitions stand in a row along the north edge, 30 um apart, with ``u_chan0`` in the west, all in the same orientation so that every copy sees the same clock arrival. The row is 4 x 922.56 + 3 x 30 = 3780.24 um wide, and with the 20 um margins the die is 3820.32 x 1910.16 um (7,297,422 um2, on the site and track grid). The partitions stand at y = 506.52 um, 20.16 um below the north edge. Below each partition its burst queue (702.83 x 136.97 um) is mirrored so that its pins face the partition's ports, with a 140 um strip between them for the queue control and the partition's port registers. The strip was 80 um until top run 7. On the narrower die of run 8 the buses from the port registers, which turn south past the queues' ends, overflowed horizontally there at global routing, so the strip was widened to 100 um and global placement is kept out of the gaps between the queues by soft blockages. In top run 10, register-block cells that did not fit in that strip stood in the south band right under ``u_queue1``, and 146 nets crossed that SRAM at placement (153 at global routing) between them and the strip, counted by ``scripts/queue_crossings.tcl``. Over an SRAM TopMetal1 is the only north-to-south layer, and its 1.64 um width and spacing on a 2.28 um pitch leave at most every other track, so about 154 wires fit over the queue before its supply straps, and detailed routing stalled there. With the 140 um strip, 94 nets cross ``u_queue1`` at placement and 95 at global routing (top_route_11), and global routing keeps half of TopMetal1's tracks, so that it can give the layer no more wires than it carries. The south band holds the ingress, scheduler, register block, BIST controller and the sample path, which runs west to the summer and the DAC FIFO near the southwest corner. AXI4-Stream, AXI4-Lite and test pins are on the west edge, and ``dac_data``, ``clk`` and ``dac_clk`` on the south edge near the southwest corner.
 
 Power grid
 ----------
