@@ -256,5 +256,15 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 122 (router)
      - not read
      - not read
+   * - top_route_11
+     - utx_top
+     - ``make top THREADS=12`` with the 140 um queue strip and TopMetal1 at half its tracks in global routing: base routed with 0 violations, two ECO rounds; sign-off of round 2 not finished, ``levels`` open on the partition's re-merged GDS (top_route_11.rst)
+     - +0.184
+     - 0
+     - +0.061
+     - 0
+     - 0 (router); drc not ended
+     - 21,768
+     - 431,069
 
 Testbench runs that decided something are recorded beside the flow runs: ``offset_case.rst`` (the ``TIMING_OFFSET`` case on release 1.0 and on the fix of 59e12ad) and ``fraction_reset_case.rst`` (the ``fraction`` case and the ``rst_n`` clear of ``dac_data`` on release 1.1's RTL and on the fixes).

@@ -67,3 +67,24 @@ Sign-off runs with ``--only`` and their own ``--out``:
 - Faults at the top on the current RTL (``--only faults``, 3 jobs, 7,269 s): 13 of 13.
 
 The project's clock-tree check (``scripts/checks/clock_tree.py``) on round 1, with the netlist and parasitics of those sign-off runs, failed on slew alone: insertion 4.418 ns (limit 5.1) and skew 0.538 ns (limit 0.7) over 18,002 clock pins, but in each mode 50 tree pins over 150 ps at the typical corner, which it judges (worst 254 ps at ``clock_pad_37310873/A``, a ``sg13g2_buf_2`` balancing pad), and 102 over 150 ps at slow, which it reports (worst 309 ps). The pins over the limit are inputs of the tree's own buffers and pads at the far end of long nets, which sign-off's clock and electrical checks do not hold to 150 ps and which round 3's clock step exists to mend. On round 2 the check could not run on the flow's netlist, which lacks the antenna cells that sign-off's parasitics name; it runs on round 2 among the own checks below.
+
+Sign-off of round 2
+-------------------
+
+``make -j2 release-top release-top-record THREADS=12`` started at 03:38 on round 2's layout, at commit 0ea314e.
+
+- The recording run (``--record --only bench,size,placement,routing,power,slack,constrained,exceptions``) passed its eight checks: bench 16 of 16, setup +0.184 ns, hold +0.061 ns, cell area 431,069 um2, wire length 1,991,040 um. Its power was 25.72 mW, against 199.34 mW for release 1.1: the four partitions count 0 mW, because sign-off found no partition run on the partition's current GDS (below) and their timing views carry no power. The figures it wrote into ``runs/signoff.csv`` were taken out again, so the file still holds release 1.1's.
+- The release run (``--release``) had passed, by 04:56, lock, design, size, placement, structure, crossings, antenna, equiv, parasitics, electrical (28 of 28), slack (60 of 60), corners, grid, constrained, clocks (30 of 30), exceptions and sdc (33 of 33); frozen and rebuilt were not applicable. By 05:10 it had also passed bench (16 of 16) and power (4 of 4, 25.72 mW as in the recording run), and it was still running routing, drc, ir, mutants and the checks after them. It was stopped at the landing, so it has no verdict and no report.
+
+The partition's GDS: ``make top`` starts with ``make views``, whose partition flow found the partition's ``klayout.lyt`` (written at 16:19:27 on 27 December) newer than its ``6_1_merged.gds`` and merged the GDS again at 00:07 UTC on 28 December. The new file's SHA-256 begins 5a3050de, and chan_route_9's sign-off report names a GDS whose SHA-256 begins 19f90e93. Writing every GDS date record of the new file with each second from 16:15:40 to 16:22:20 on 27 December did not give the old hash, so the two files differ in more than their dates; what else differs was not found. The top's ``levels`` check needs a partition run that passed on the same GDS, so the partition's sign-off must run again before the top can pass (``signoff/pending``, key ``utx_top:levels``).
+
+Own checks on round 2
+---------------------
+
+``bash scripts/checks/run_all.sh`` (the own checks without ``make bench-extra``, which passed on this RTL in the session before), on round 2 and the release run's extraction: 7 of 9 passed in 2,112 s, and the summary lines are in ``runs/top_route_11_checks.txt``.
+
+- Passed: xprop, the memory BIST on the synthesised and on the final netlists, scan shift (11 of 11 top chains with 17,339 flops, 2 of 2 partition chains), flat timing (setup +0.184 ns at ``u_sample_path.sum_data[0]``, hold +0.055 ns at a frame buffer's ``A_BIST_ADDR[7]`` in ``u_chan0``, both in ``func``), spares (0 of 20,236 top cells and 0 of 144,200 flat out of reach, 60 groups at the top) and decap (0 of 8,625 gaps without decap at the top).
+- Failed: clock_tree. Insertion 4.417 ns and skew 0.537 ns are within their limits, but 50 tree pins are over 150 ps at the typical corner in each mode (worst 258 ps at ``clock_pad_37310873/A``), and 103 at slow (worst 313 ps), with the same worst pin as on round 1.
+- Could not run: ir_split, which reads the top's sign-off report, and the release run had not written it.
+
+The spares check passing removes release 1.1's pending row; the clock-tree check's miss takes its place (``signoff/pending``, key ``clock_tree``).

@@ -8,30 +8,33 @@ Release 1.1 is commit 0193396. It is release 1.0 with one functional fix, made i
 
 ## Current state
 
-This commit is not a release. `rtl/` is release 1.0's RTL with three changes, and both levels are being laid out anew from it:
+This commit is not a release. `rtl/` is release 1.0's RTL with three changes, and both levels were laid out anew from it:
 
 - the `TIMING_OFFSET` write window of release 1.1 (row Q1), which release 1.1 made in metal only;
 - an S-CDMA frame with no burst keeps the fraction of the frame before it, so the last chips of a grant leave the shaping interpolator at their own burst's phase (row Q7, bench case `fraction`);
 - `dac_data` takes the FIFO read side's reset, so it goes to zero as soon as either reset asserts, and `dac_rst_n` reaches the FIFO's write side through two `clk` flip-flops, so that the FIFO flags that `IRQ_STATUS` samples are cleared on a clock edge (row Q8).
 
-The bench checks for Q7 and Q8 each failed on the RTL before its fix and pass after it (`runs/fraction_reset_case.rst`). Before the new checks were added, the top's bench passed 16 of 16 items on the fixed RTL. With them, the partition's release run below, whose bench is the same top-level testbench, passed 15 of 15, and `make bench-extra` passed the DAC FIFO bench and the latency checks on all twelve runs.
+The bench checks for Q7 and Q8 each failed on the RTL before its fix and pass after it (`runs/fraction_reset_case.rst`).
 
 The partition's new layout, chan_route_9, was built by `make views THREADS=12` in a build folder that started empty. `signoff run signoff/utx_chan.toml --release` gave SIGNOFF PASS with 31 checks, among them bench 15 of 15, mutants 28 of 30 and 18 of 20, faults 8 of 8, drc, lvs and record. Setup is +0.230 ns at slow, hold +0.055 ns at fast, and power 43.28 mW (`runs/chan_route_9.rst`, `runs/signoff.csv`).
 
-The top's new layout has not routed. In top_route_10 (`runs/top_route_10.rst`) the base flow's detailed route stalled over `u_queue1`'s SRAM, where the global route had put TopMetal1 wires on neighbouring tracks that the layer's width and spacing do not allow. It still had 122 violations when it was stopped, no ECO round ran, and two trials at global routing did not clear the cause. The top is therefore not signed off on this RTL, the project's own checks have not run on a new layout, and `make handoff` has not run.
+The top's new layout is top_route_11 (`runs/top_route_11.rst`), built by `make top THREADS=12` on chan_route_9's views in the same build folder, from top_route_10's synthesis. Its queue strip is 140 um instead of 100 um, and global routing keeps half of TopMetal1's tracks, because in top_route_10 the detailed route had stalled over `u_queue1`, where more nets crossed the SRAM than TopMetal1 can carry over it (`doc/plan.rst`, section Floorplan). The base flow's detailed route ended with no violation, and `make top` now ends after two ECO rounds. On round 2's layout, sign-off's slack (setup +0.184 ns at slow, hold +0.061 ns at fast), electrical, clocks and the other checks that had ended by the landing passed, and so did faults (13 of 13) on the current RTL in a run of its own. The release run `signoff run signoff/utx_top.toml --release` had not ended when the work landed (`runs/top_route_11.rst` lists what it had passed), and it cannot pass, because its `levels` check needs a partition sign-off on the partition's current GDS (below). So the top is not signed off on this RTL.
+
+The project's own checks on round 2 (`bash scripts/checks/run_all.sh`, without `make bench-extra`, which passed on this RTL before): 7 of 9 passed: xprop, the memory BIST on the synthesised and the final netlists, scan shift (11 of 11 top chains, 2 of 2 in the partition), flat timing (setup +0.184 ns, hold +0.055 ns), spares (0 of 20,236 top cells out of reach, which clears release 1.1's pending row) and decap (0 of 8,625 gaps). The clock-tree check failed (below), and the IR split could not run without the top's sign-off report (`runs/top_route_11_checks.txt`). `make handoff` passed on these layouts before the last documents were committed, so its manifest names a commit with local changes.
 
 Release 1.1's ECO is kept in `eco/offset/` and is used by neither the build nor CI: the RTL patch and `apply.sh`, the metal-only stage `eco_offset.tcl`, the ECO's design and sign-off configuration (`utx_top-offset.json`, `utx_top-offset.toml`) and `check_base.py`. They run at commit 4cdcd46, where they sit in `eco/`, `flow/utx_top/`, `designs/`, `signoff/` and `scripts/`.
 
 Still open:
 
-- The top's layout (above). Until it routes and passes sign-off, release 1.1 is the released design.
-- The spares check fails on release 1.1's layout (`signoff/pending`, key `spares`): 1,054 of the top's 19,905 cells have no complete spare group within 150 um, because the metal-only fix used cells of six groups (`runs/eco_offset.rst`). A new top layout has no such fix, but the check has not run on one.
+- The partition's sign-off must run again. `make top` began with the partition's flow, which merged the partition's GDS again because its `klayout.lyt` was newer than `6_1_merged.gds`. The new GDS holds the same layout, but its bytes and hash differ from the GDS that chan_route_9's sign-off read, so the top's `levels` check finds no partition sign-off on it (`signoff/pending`, key `utx_top:levels`), and the top's power (25.72 mW in its recording run) and IR drop leave the four partitions out. The recording run's figures were therefore not written into `runs/signoff.csv`, which still holds release 1.1's.
+- The clock-tree check fails on the top's layout (`signoff/pending`, key `clock_tree`): 50 pins of the top's tree over 150 ps at the typical corner in each mode, worst 258 ps at a balancing pad's input (`clock_pad_37310873/A`). They are inputs of the tree's own buffers and pads at the far ends of long nets, which sign-off's clock and electrical checks do not hold to 150 ps. ECO round 3 (`make top-eco3`), whose clock step mended such pins on top_route_9's layout, was stopped before it ended on this one and is not part of `make top` now. Until the top passes both, it does not meet every target, and release 1.1 remains the released design.
+- `make release` has not run in a fresh clone on these commits. The partition was built from an empty build folder; the top's base flow reused top_route_10's synthesis and floorplan stage from the same RTL.
 - No run shows that `dac_rst_n` now clears the FIFO's write side on a clock edge (row Q8). A zero-delay simulation cannot tell the two forms apart.
 - A frame whose burst has another fraction than the frame before it re-phases the last chips of that frame, and so do back-to-back TDMA bursts with different fractions (`doc/interface.rst`, section Timebase and release). The model does the same, so no case fails on it.
-- The review's items P5 (thin hold margins), Q5 (partition hold at fast on a frame buffer's byte-mask input) and Q6 (six ECO rounds) stay open (`doc/design_review.rst`).
+- The review's items P5 (thin hold margins), Q5 (partition hold at fast on a frame buffer's byte-mask input) and Q6 (ECO rounds, partly fixed) stay open (`doc/design_review.rst`).
 - The partition's timing views are written with the SDC read in the same session as the model, which makes their clock-to-output arcs at slow 0.023 to 0.092 ns larger than a separate session gives (`runs/handoff_axil_arcs.rst`).
 - Mutant 6 of the top's draw (`utx_cic5.sv:138`) cannot be reached by any input, and mutants 9, 30 and those listed in `doc/plan.rst` (section Mutants) survive for the reasons given there.
-- CI's command (`.ci/run`) was not run on these commits before they landed. On the current RTL the top's function checks passed bench 16 of 16, coverage (99.6% of lines, 98.8% of branches) and mutants (26 of 30 and 19 of 20 by the design's bench alone), and the run was stopped in its `faults` before the landing (`doc/plan.rst`, section Mutants).
+- CI's command (`.ci/run`) was not run locally on these commits before they landed.
 
 The table gives release 1.1's figures unless a row names another run.
 
@@ -67,7 +70,7 @@ The project needs these tools on the path: `signoff` (the sign-off command insta
 | `make ci` | The test command of CI: model unit tests, the top's testbench with coverage and mutants, the partition's testbench, partition flow through placement with `signoff --early`, top synthesis with `signoff --early`, and the floorplan check |
 | `make cases` | Regenerates the testbench cases in `tests/cases/` from the reference model |
 | `make tables` | Regenerates the RRC and sine tables in `rtl/` |
-| `make chan`, `make views`, `make top` | Builds the partition to GDS, its views for the top, and the top to GDS from `rtl/` with its six ECO rounds on the routed database, each followed by its fix stage (`make top-eco`, `top-eco-fix`, `top-eco2` to `top-eco6-fix`). Round 6 is the top's final layout |
+| `make chan`, `make views`, `make top` | Builds the partition to GDS, its views for the top, and the top to GDS from `rtl/` with two ECO rounds on the routed database, each followed by its fix stage (`make top-eco`, `top-eco-fix`, `top-eco2`, `top-eco2-fix`). Round 2 is the top's final layout; rounds 3 to 6 (`make top-eco3` to `top-eco6-fix`) are targets of their own |
 | `make handoff` | Builds the hand-off views from the final databases into `build/handoff` (see `doc/handoff_views.rst`) |
 | `make bench-extra` | Runs the DAC FIFO testbench and the bench with the latency checks bound in |
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off of both levels and the project's own checks |
