@@ -74,7 +74,7 @@ Sign-off of round 2
 ``make -j2 release-top release-top-record THREADS=12`` started at 03:38 on round 2's layout, at commit 0ea314e.
 
 - The recording run (``--record --only bench,size,placement,routing,power,slack,constrained,exceptions``) passed its eight checks: bench 16 of 16, setup +0.184 ns, hold +0.061 ns, cell area 431,069 um2, wire length 1,991,040 um. Its power was 25.72 mW, against 199.34 mW for release 1.1: the four partitions count 0 mW, because sign-off found no partition run on the partition's current GDS (below) and their timing views carry no power. The figures it wrote into ``runs/signoff.csv`` were taken out again, so the file still holds release 1.1's.
-- The release run (``--release``) had passed, by 04:56, lock, design, size, placement, structure, crossings, antenna, equiv, parasitics, electrical (28 of 28), slack (60 of 60), corners, grid, constrained, clocks (30 of 30), exceptions and sdc (33 of 33); frozen and rebuilt were not applicable. By 05:10 it had also passed bench (16 of 16) and power (4 of 4, 25.72 mW as in the recording run), and it was still running routing, drc, ir, mutants and the checks after them. It was stopped at the landing, so it has no verdict and no report.
+- The release run (``--release``) had passed, by 04:56, lock, design, size, placement, structure, crossings, antenna, equiv, parasitics, electrical (28 of 28), slack (60 of 60), corners, grid, constrained, clocks (30 of 30), exceptions and sdc (33 of 33); frozen and rebuilt were not applicable. By 05:30 it had also passed bench (16 of 16), power (4 of 4, 25.72 mW as in the recording run), routing (6 of 6), coverage, macros (11 of 11), gatesim (24 of 24), rtl (6 of 6) and ir (2 of 2, with the partitions' power left out, so the drop is an underestimate). drc, lvs, mutants, faults, levels, goals and record had not ended. It was stopped at the landing, so it has no verdict and no report.
 
 The partition's GDS: ``make top`` starts with ``make views``, whose partition flow found the partition's ``klayout.lyt`` (written at 16:19:27 on 27 December) newer than its ``6_1_merged.gds`` and merged the GDS again at 00:07 UTC on 28 December. The new file's SHA-256 begins 5a3050de, and chan_route_9's sign-off report names a GDS whose SHA-256 begins 19f90e93. Writing every GDS date record of the new file with each second from 16:15:40 to 16:22:20 on 27 December did not give the old hash, so the two files differ in more than their dates; what else differs was not found. The top's ``levels`` check needs a partition run that passed on the same GDS, so the partition's sign-off must run again before the top can pass (``signoff/pending``, key ``utx_top:levels``).
 

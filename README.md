@@ -18,7 +18,7 @@ The bench checks for Q7 and Q8 each failed on the RTL before its fix and pass af
 
 The partition's new layout, chan_route_9, was built by `make views THREADS=12` in a build folder that started empty. `signoff run signoff/utx_chan.toml --release` gave SIGNOFF PASS with 31 checks, among them bench 15 of 15, mutants 28 of 30 and 18 of 20, faults 8 of 8, drc, lvs and record. Setup is +0.230 ns at slow, hold +0.055 ns at fast, and power 43.28 mW (`runs/chan_route_9.rst`, `runs/signoff.csv`).
 
-The top's new layout is top_route_11 (`runs/top_route_11.rst`), built by `make top THREADS=12` on chan_route_9's views in the same build folder, from top_route_10's synthesis. Its queue strip is 140 um instead of 100 um, and global routing keeps half of TopMetal1's tracks, because in top_route_10 the detailed route had stalled over `u_queue1`, where more nets crossed the SRAM than TopMetal1 can carry over it (`doc/plan.rst`, section Floorplan). The base flow's detailed route ended with no violation, and `make top` now ends after two ECO rounds. On round 2's layout, sign-off's slack (setup +0.184 ns at slow, hold +0.061 ns at fast), electrical, clocks and the other checks that had ended by the landing passed, and so did faults (13 of 13) on the current RTL in a run of its own. The release run `signoff run signoff/utx_top.toml --release` had not ended when the work landed (`runs/top_route_11.rst` lists what it had passed), and it cannot pass, because its `levels` check needs a partition sign-off on the partition's current GDS (below). So the top is not signed off on this RTL.
+The top's new layout is top_route_11 (`runs/top_route_11.rst`), built by `make top THREADS=12` on chan_route_9's views in the same build folder, from top_route_10's synthesis. Its queue strip is 140 um instead of 100 um, and global routing keeps half of TopMetal1's tracks, because in top_route_10 the detailed route had stalled over `u_queue1`, where more nets crossed the SRAM than TopMetal1 can carry over it (`doc/plan.rst`, section Floorplan). The base flow's detailed route ended with no violation, and `make top` now ends after two ECO rounds. On round 2's layout, every sign-off check that had ended by the landing passed: among them slack (setup +0.184 ns at slow, hold +0.061 ns at fast), electrical, clocks, routing, equiv, rtl, gatesim, bench (16 of 16) and coverage. drc, lvs, mutants, levels, goals and record had not ended. Faults passed 13 of 13 on the current RTL in a run of its own. The release run `signoff run signoff/utx_top.toml --release` had not ended when the work landed (`runs/top_route_11.rst` lists what it had passed), and it cannot pass, because its `levels` check needs a partition sign-off on the partition's current GDS (below). So the top is not signed off on this RTL.
 
 The project's own checks on round 2 (`bash scripts/checks/run_all.sh`, without `make bench-extra`, which passed on this RTL before): 7 of 9 passed: xprop, the memory BIST on the synthesised and the final netlists, scan shift (11 of 11 top chains, 2 of 2 in the partition), flat timing (setup +0.184 ns, hold +0.055 ns), spares (0 of 20,236 top cells out of reach, which clears release 1.1's pending row) and decap (0 of 8,625 gaps). The clock-tree check failed (below), and the IR split could not run without the top's sign-off report (`runs/top_route_11_checks.txt`). `make handoff` passed on these layouts before the last documents were committed, so its manifest names a commit with local changes.
 
