@@ -47,12 +47,14 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # Function checks on the RTL
+CI_JOBS ?= 6
+
 bench:
-	$(SIGNOFF) run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 4 \
+	$(SIGNOFF) run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 		--out build/signoff/utx_top.function
 
 bench-chan:
-	$(SIGNOFF) run signoff/utx_chan.toml --only lock,design,bench -j 4 --out build/signoff/utx_chan.function
+	$(SIGNOFF) run signoff/utx_chan.toml --only lock,design,bench -j $(CI_JOBS) --out build/signoff/utx_chan.function
 
 # Partition through placement
 chan-place:
@@ -78,14 +80,13 @@ early-top: chan-early-views
 	$(ORFS_TOP) synth
 	$(SIGNOFF) run signoff/utx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/utx_top.early
 
-# The test command of CI: function checks, then the flow checks
+# The test command of CI: the function checks beside the flow checks
 ci-function: model-test bench bench-chan
 
 ci-flow: early-chan early-top
 
 ci:
-	$(MAKE) ci-function
-	$(MAKE) ci-flow THREADS=$(THREADS)
+	$(MAKE) -j2 ci-function ci-flow THREADS=$(THREADS)
 
 # Partition to GDS and its views, each corner in a session of its own
 chan:

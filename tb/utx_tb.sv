@@ -534,34 +534,68 @@ module utx_tb;
 
   // register access
 
+  // One process serves every register access. Verilator inlines a task at each call site, and with the access
+  // and its checks copied into some 170 calls, the bench took 13 minutes to compile.
+  bit access_write;
+  logic [11:0] access_write_address;
+  logic [31:0] access_write_data;
+  logic [3:0] access_strobes;
+  bit access_read;
+  logic [11:0] access_read_address;
+  logic [31:0] access_read_data;
+  int access_status;
+  event access_start;
+  event access_end;
+
   task automatic axil_access(input bit do_write, input logic [11:0] write_address, input logic [31:0] write_data,
                              input logic [3:0] strobes, input bit do_read, input logic [11:0] read_address,
                              output logic [31:0] read_data, output int status);
+    access_write = do_write;
+    access_write_address = write_address;
+    access_write_data = write_data;
+    access_strobes = strobes;
+    access_read = do_read;
+    access_read_address = read_address;
+    -> access_start;
+    @(access_end);
+    read_data = access_read_data;
+    status = access_status;
+  endtask
+
+  task automatic serve_access();
     logic [1:0] write_response;
     logic [1:0] read_response;
-    u_axil.access(do_write, write_address, write_data, strobes, do_read, read_address, write_response, read_data,
-                  read_response, status);
-    if (status == 1) begin
-      fail($sformatf("AXI4-Lite: time-out on %s 0x%03h", do_write ? "write" : "read",
-                     do_write ? write_address : read_address));
+    u_axil.access(access_write, access_write_address, access_write_data, access_strobes, access_read,
+                  access_read_address, write_response, access_read_data, read_response, access_status);
+    if (access_status == 1) begin
+      fail($sformatf("AXI4-Lite: time-out on %s 0x%03h", access_write ? "write" : "read",
+                     access_write ? access_write_address : access_read_address));
     end
-    if (status == 0) begin
-      if (do_write && write_response !== 2'b00) begin
-        fail($sformatf("AXI4-Lite: write 0x%03h answered %b, expected OKAY", write_address, write_response));
+    if (access_status == 0) begin
+      if (access_write && write_response !== 2'b00) begin
+        fail($sformatf("AXI4-Lite: write 0x%03h answered %b, expected OKAY", access_write_address, write_response));
       end
-      if (do_read && read_response !== 2'b00) begin
-        fail($sformatf("AXI4-Lite: read 0x%03h answered %b, expected OKAY", read_address, read_response));
+      if (access_read && read_response !== 2'b00) begin
+        fail($sformatf("AXI4-Lite: read 0x%03h answered %b, expected OKAY", access_read_address, read_response));
       end
-      if (do_write && write_address == TIMESTAMP_ADDRESS && strobes == 4'hF) begin
-        ts_load_value = write_data;
+      if (access_write && access_write_address == TIMESTAMP_ADDRESS && access_strobes == 4'hF) begin
+        ts_load_value = access_write_data;
         ts_load_request++;
         follow_timestamp();
       end
-      if (do_write && strobes == 4'hF) begin
-        track_write(write_address, write_data);
+      if (access_write && access_strobes == 4'hF) begin
+        track_write(access_write_address, access_write_data);
       end
     end
   endtask
+
+  initial begin : access_server
+    forever begin
+      @(access_start);
+      serve_access();
+      -> access_end;
+    end
+  end
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
