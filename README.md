@@ -22,6 +22,8 @@ The top's new layout is top_route_11 (`runs/top_route_11.rst`), built by `make t
 
 The project's own checks on round 2 (`bash scripts/checks/run_all.sh`, without `make bench-extra`, which passed on this RTL before): 7 of 9 passed: xprop, the memory BIST on the synthesised and the final netlists, scan shift (11 of 11 top chains, 2 of 2 in the partition), flat timing (setup +0.184 ns, hold +0.055 ns), spares (0 of 20,236 top cells out of reach, which clears release 1.1's pending row) and decap (0 of 8,625 gaps). The clock-tree check failed (below), and the IR split could not run without the top's sign-off report (`runs/top_route_11_checks.txt`). `make handoff` passed on these layouts before the last documents were committed, so its manifest names a commit with local changes.
 
+CI's command (`.ci/run`) ran at commit 30cc537 in a fresh clone with an empty `HOME` and passed in 1372 s, while layout and sign-off runs shared the machine. Before that commit, the testbench took 13 minutes to compile (20 to 40 minutes under load) in each of its builds, and the last CI run on record stopped at its limit of 10800 s. The testbench now serves every register access from one process, so that Verilator no longer copies the access into each call site (bench 265 s, coverage 378 s and mutants 877 s at the top in that run).
+
 Release 1.1's ECO is kept in `eco/offset/` and is used by neither the build nor CI: the RTL patch and `apply.sh`, the metal-only stage `eco_offset.tcl`, the ECO's design and sign-off configuration (`utx_top-offset.json`, `utx_top-offset.toml`) and `check_base.py`. They run at commit 4cdcd46, where they sit in `eco/`, `flow/utx_top/`, `designs/`, `signoff/` and `scripts/`.
 
 Still open:
@@ -34,7 +36,6 @@ Still open:
 - The review's items P5 (thin hold margins), Q5 (partition hold at fast on a frame buffer's byte-mask input) and Q6 (ECO rounds, partly fixed) stay open (`doc/design_review.rst`).
 - The partition's timing views are written with the SDC read in the same session as the model, which makes their clock-to-output arcs at slow 0.023 to 0.092 ns larger than a separate session gives (`runs/handoff_axil_arcs.rst`).
 - Mutant 6 of the top's draw (`utx_cic5.sv:138`) cannot be reached by any input, and mutants 9, 30 and those listed in `doc/plan.rst` (section Mutants) survive for the reasons given there.
-- CI's command (`.ci/run`) was not run locally on these commits before they landed.
 
 The table gives release 1.1's figures unless a row names another run.
 
