@@ -88,3 +88,19 @@ Own checks on round 2
 - Could not run: ir_split, which reads the top's sign-off report, and the release run had not written it.
 
 The spares check passing removes release 1.1's pending row; the clock-tree check's miss takes its place (``signoff/pending``, key ``clock_tree``).
+
+Round 3 and the release run, 28 December
+----------------------------------------
+
+``make top-eco3 top-eco3-fix THREADS=12`` ran from 08:48 to 10:40 UTC on round 2's layout, beside the partition's sign-off. Its clock step added 30 repeaters and took 34 balancing pads out, hold repair brought hold from -0.116 ns to +0.050 ns, and 240 nets were routed again (0 violations after three antenna rounds). The fix stage found nothing to mend (0 of 20,836 nets in pieces). From ``reports/eco3/eco.rpt``:
+
+.. code-block:: text
+
+   after the ECO, extracted, slow corner, func mode: setup 0.157 ns, hold 0.264 ns, 0 slew and 0 capacitance misses
+   after the ECO, extracted, fast corner, func mode: setup 2.300 ns, hold 0.051 ns, 0 slew and 0 capacitance misses
+
+``signoff run signoff/utx_top.toml -D eco=eco3 --only parasitics,slack,clocks,electrical`` passed its four checks (setup +0.157 ns at slow, hold +0.051 ns at fast). ``scripts/checks/clock_tree.py`` on that run's netlist and parasitics passed: 0 tree pins over 150 ps at the typical corner (worst 145 ps, 50 on round 2), insertion 4.460 ns and skew 0.582 ns; at slow, which is reported only, 43 pins read over 150 ps, worst 199 ps at the AXI4-Lite clock gate's output (``runs/top_route_11_eco3_clock_tree.txt``). Round 3 is not yet part of ``make top``, so the release run judged round 2.
+
+``make release-top`` and ``make release-top-record`` ran on round 2 from 10:18 at commit 5fd426f, after the partition's sign-off had passed on its current GDS. The recording run passed its eight checks and wrote the top's figures into ``runs/signoff.csv`` (power 198.84 mW with the partitions, setup +0.184 ns, hold +0.061 ns). The release run passed 31 checks, drc (4,176 s), lvs, mutants, faults 13 of 13, goals and record 20 of 20 among them, and ended SIGNOFF FAIL on ``levels`` alone: its partition item passed (``build/signoff/utx_chan/report.json says PASS``), and its pending item failed because the row ``utx_top:levels`` still stood in ``signoff/pending`` with nothing failing under it. The row has been removed since, and the release run has not run again (``runs/top_route_11_signoff.txt``).
+
+Not run: the own checks and ``make handoff`` on round 3, and a release run with the row removed.

@@ -28,8 +28,8 @@ Release 1.1's ECO is kept in `eco/offset/` and is used by neither the build nor 
 
 Still open:
 
-- The partition's sign-off must run again. `make top` began with the partition's flow, which merged the partition's GDS again because its `klayout.lyt` was newer than `6_1_merged.gds`. The new GDS holds the same layout, but its bytes and hash differ from the GDS that chan_route_9's sign-off read, so the top's `levels` check finds no partition sign-off on it (`signoff/pending`, key `utx_top:levels`), and the top's power (25.72 mW in its recording run) and IR drop leave the four partitions out. The recording run's figures were therefore not written into `runs/signoff.csv`, which still holds release 1.1's.
-- The clock-tree check fails on the top's layout (`signoff/pending`, key `clock_tree`): 50 pins of the top's tree over 150 ps at the typical corner in each mode, worst 258 ps at a balancing pad's input (`clock_pad_37310873/A`). They are inputs of the tree's own buffers and pads at the far ends of long nets, which sign-off's clock and electrical checks do not hold to 150 ps. ECO round 3 (`make top-eco3`), whose clock step mended such pins on top_route_9's layout, was stopped before it ended on this one and is not part of `make top` now. Until the top passes both, it does not meet every target, and release 1.1 remains the released design.
+- The partition's sign-off ran again on its current GDS and gave SIGNOFF PASS with 31 checks (`runs/chan_route_9.rst`). The top's release run on round 2 then passed 31 checks and ended SIGNOFF FAIL on `levels` alone, because the pending row `utx_top:levels` still stood with nothing failing under it; its partition item passed. The row is removed, and the release run has not run again, so the top is not signed off on this RTL (`runs/top_route_11.rst`). The top's figures in `runs/signoff.csv` are now top_route_11's (198.84 mW with the partitions).
+- The clock-tree check fails on the top's layout (`signoff/pending`, key `clock_tree`): 50 pins of the top's tree over 150 ps at the typical corner in each mode, worst 258 ps at a balancing pad's input (`clock_pad_37310873/A`). They are inputs of the tree's own buffers and pads at the far ends of long nets, which sign-off's clock and electrical checks do not hold to 150 ps. ECO round 3 (`make top-eco3 top-eco3-fix`) then ran on this layout: the check passed on it (0 pins over 150 ps at typical, worst 145 ps) with setup +0.157 ns and hold +0.051 ns in sign-off's slack check, but round 3 is not yet part of `make top` or of a release run. Until the top passes both, it does not meet every target, and release 1.1 remains the released design.
 - `make release` has not run in a fresh clone on these commits. The partition was built from an empty build folder; the top's base flow reused top_route_10's synthesis and floorplan stage from the same RTL.
 - No run shows that `dac_rst_n` now clears the FIFO's write side on a clock edge (row Q8). A zero-delay simulation cannot tell the two forms apart.
 - A frame whose burst has another fraction than the frame before it re-phases the last chips of that frame, and so do back-to-back TDMA bursts with different fractions (`doc/interface.rst`, section Timebase and release). The model does the same, so no case fails on it.
