@@ -258,13 +258,23 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - not read
    * - top_route_11
      - utx_top
-     - ``make top THREADS=12`` with the 140 um queue strip and TopMetal1 at half its tracks in global routing: base routed with 0 violations, two ECO rounds; sign-off of round 2 not finished, ``levels`` open on the partition's re-merged GDS (top_route_11.rst)
+     - ``make top THREADS=12`` with the 140 um queue strip and TopMetal1 at half its tracks in global routing: base routed with 0 violations, two ECO rounds; release run on round 2 passed 31 checks and failed ``levels`` on a stale pending row only (top_route_11.rst)
      - +0.184
      - 0
      - +0.061
      - 0
-     - 0 (router); drc not ended
+     - 0 (sign-off drc)
      - 21,768
      - 431,069
+   * - top_route_11 round 3
+     - utx_top
+     - ``make top-eco3 top-eco3-fix`` on round 2: clock step, 30 repeaters; clock-tree check passes (top_route_11.rst)
+     - +0.157
+     - 0
+     - +0.051
+     - 0
+     - 0 (router)
+     - not read
+     - not read
 
 Testbench runs that decided something are recorded beside the flow runs: ``offset_case.rst`` (the ``TIMING_OFFSET`` case on release 1.0 and on the fix of 59e12ad) and ``fraction_reset_case.rst`` (the ``fraction`` case and the ``rst_n`` clear of ``dac_data`` on release 1.1's RTL and on the fixes).
