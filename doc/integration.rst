@@ -190,7 +190,7 @@ Resets
      - 8 ``dac_clk`` cycles and 8 ``clk`` cycles
      - FIFO read side and ``dac_data``, and two ``clk`` cycles later the FIFO write side
 
-Both clocks must run during either reset. Each reset asserts asynchronously and is released through a two-stage synchronizer in each clock domain, and the partitions take it two cycles later still, as a synchronous reset. ``dac_data`` goes to zero as soon as either reset asserts. Only on the FIFO's write side does ``dac_rst_n`` pass through two plain flip-flops on ``clk``, so that the FIFO flags that ``IRQ_STATUS`` samples are cleared on a clock edge. No port takes a transfer while its logic is in reset or in the two cycles of its release. The timestamp is 0 after ``rst_n`` and counts from the first cycle after the internal release. With ``test_mode`` high the synchronizers are bypassed and both reset pins reach the flip-flops directly.
+Both clocks must run during either reset. Each reset asserts asynchronously and is released through a two-stage synchronizer in each clock domain, and the partitions take it two cycles later still, as a synchronous reset. ``dac_data`` goes to zero as soon as either reset asserts. Only on the FIFO's write side does ``dac_rst_n`` pass through a two-flop synchronizer on ``clk`` without reset, so that the FIFO flags that ``IRQ_STATUS`` samples are cleared on a clock edge. No port takes a transfer while its logic is in reset or in the two cycles of its release. The timestamp is 0 after ``rst_n`` and counts from the first cycle after the internal release. With ``test_mode`` high the synchronizers are bypassed and both reset pins reach the flip-flops directly.
 
 AXI4-Stream flow control
 ------------------------

@@ -198,7 +198,7 @@ The head burst of queue c is judged in every tick that begins with its two heade
 
 FL is the S-CDMA frame length, ``K x 128 x 2^(k+1)`` ticks with K = 2^(frame size code), K = 1 to 16. A dropped burst's words are read out of the queue and thrown away. The late count of the channel increments and ``IRQ_STATUS.late[c]`` is set.
 
-Channel timing offset and configuration are latched for each burst at its release. The fraction ``Of`` travels with the burst (descriptor bits 31:27), so the integer and the fraction of one offset act on the same burst. An S-CDMA frame whose bursts were released with different fractions takes the fraction of the last one. A frame that holds no burst keeps the fraction of the frame before it, so the last chips of a grant leave the interpolator at their own burst's fraction. When the next frame holds a burst with another fraction, the chips of the frame before it that are still in the interpolator go on at the new fraction, and the same holds for back-to-back TDMA bursts.
+Channel timing offset and configuration are latched for each burst at its release. The fraction ``Of`` travels with the burst (descriptor bits 31:27), so the integer and the fraction of one offset act on the same burst. An S-CDMA channel places each frame, its grid and its fraction together, with the whole offset of its last S-CDMA release. A frame whose bursts were released with different offsets therefore takes the last one's, and a frame that holds no burst keeps the offset of the frame before it, so the last chips of a grant leave the interpolator at their own burst's offset. Until the channel's first S-CDMA release after reset or after a switch to S-CDMA, the grid follows ``Oi`` in the register. When the next frame holds a burst with another fraction, the chips of the frame before it that are still in the interpolator go on at the new fraction, and the same holds for back-to-back TDMA bursts.
 
 A ``TIMING_OFFSET`` write acts whole, in whatever cycle of the tick it arrives. The register block takes it only at the end of phase 9 or 10 of a tick, after every judgement of that tick has read its offset, so the new value is first read, integer and fraction together, by the channel's judgement in the next tick. A write whose address and data are both held by the end of phase 8 is taken in that tick if no other transfer is then in service, up to its response handshake. Otherwise it waits for the first window after that. Its response, and any transfer behind it, can therefore come up to 12 core cycles later than for another top register. Writes to the other registers are not held.
 
@@ -224,7 +224,7 @@ All partition ports are on ``clk`` and registered on both sides, except ``clk`` 
      - TDMA: high for one cycle on the release tick of a burst. S-CDMA: high on the first tick of every frame of the channel's frame grid.
    * - ``sync_index[15:0]``
      - in
-     - With ``sync_tick`` in S-CDMA: the number of the frame's first spreading interval, ``floor((TS + Oi + lead) / (128 x 2^(k+1))) mod 2^16``. In TDMA: ``Of`` of the burst in bits 4:0, the rest zero, because the descriptor comes after the anchor.
+     - With ``sync_tick`` in S-CDMA: the number of the frame's first spreading interval, ``floor((TS + Oi + lead) / (128 x 2^(k+1))) mod 2^16``, with the frame's ``Oi``. In TDMA: ``Of`` of the burst in bits 4:0, the rest zero, because the descriptor comes after the anchor.
    * - ``bi_data[31:0]``, ``bi_first``, ``bi_last``, ``bi_valid``, ``bi_ready``
      - in/in/in/in/out
      - Burst words, valid/ready. ``bi_first`` marks the descriptor, ``bi_last`` the last word of the burst.
@@ -498,7 +498,7 @@ Resets
      - 8 ``dac_clk`` cycles and 8 ``clk`` cycles
      - FIFO read side and ``dac_data``. The write side sees this reset from the second ``clk`` edge after it asserts, and holds its pointer at zero and drops samples while it sees it.
 
-Both resets assert asynchronously and release through a two-stage synchronizer in each domain. The one exception is ``dac_rst_n`` on the FIFO's write side, where it both asserts and releases through two plain flip-flops on ``clk``. The FIFO's ``fifo_overflow`` and ``fifo_underflow`` pulses, which ``IRQ_STATUS`` samples under ``rst_n`` alone, are therefore cleared only on a clock edge. No port takes a transfer while the logic behind it is in reset or in the two cycles of its release.
+Both resets assert asynchronously and release through a two-stage synchronizer in each domain. The one exception is ``dac_rst_n`` on the FIFO's write side, where it both asserts and releases through a two-flop synchronizer on ``clk`` that has no reset of its own. The FIFO's ``fifo_overflow`` and ``fifo_underflow`` pulses, which ``IRQ_STATUS`` samples under ``rst_n`` alone, are therefore cleared only on a clock edge. No port takes a transfer while the logic behind it is in reset or in the two cycles of its release.
 
 DAC FIFO
 --------

@@ -347,7 +347,7 @@ The newest symbol in use is ``j = P >> 7`` (symbol j of the burst entered at e =
 
    ``u[e] = sat_14((sum over m = 0..RRC_SPAN-1 of y_b[j - m] h[p + 128 m] + 2^12) >> 13)``
 
-When no burst is active the symbol stream is zero. The anchor's fraction is that of its burst. An S-CDMA frame takes the fraction of the last burst released into it, and a frame that holds no burst keeps the fraction of the frame before it, so the chips still in the filter at its anchor go on at their own burst's phase.
+When no burst is active the symbol stream is zero. The anchor's fraction is that of its burst. An S-CDMA frame is placed on the grid and takes the fraction of one offset, that of the last burst released into it, and a frame that holds no burst keeps the offset of the frame before it, so the chips still in the filter at its anchor go on at their own burst's phase.
 
 Fixed interpolator
 ~~~~~~~~~~~~~~~~~~

@@ -17,8 +17,7 @@ module utx_clocks (
   logic gate_enable;
   logic dac_side_rst_n;
   logic core_rst_seen_dac_n;
-  logic dac_rst_core_stage1;
-  logic dac_rst_core_stage2;
+  logic dac_rst_core_n;
   logic dac_rst_seen_core_n;
 
   // Synchronize each reset into each clock domain
@@ -43,15 +42,17 @@ module utx_clocks (
     .rst_out_n (core_rst_seen_dac_n)
   );
 
-  // dac_rst_n reaches the FIFO's write side through two plain flip-flops, so that it asserts there on a
-  // core clock edge as well as releasing on one. The overflow and underflow pulses that it clears are
-  // then sampled by IRQ_STATUS, whose reset is rst_n alone, on a timed path.
-  always_ff @(posedge clk) begin
-    dac_rst_core_stage1 <= dac_rst_n;
-    dac_rst_core_stage2 <= dac_rst_core_stage1;
-  end
+  // dac_rst_n reaches the FIFO's write side through a two-flop synchronizer without reset, so that it
+  // asserts there on a core clock edge as well as releasing on one. The overflow and underflow pulses
+  // that it clears are then sampled by IRQ_STATUS, whose reset is rst_n alone, on a timed path.
+  utx_sync2 u_dac_reset_in_core (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (dac_rst_n),
+    .data_out (dac_rst_core_n)
+  );
 
-  assign dac_rst_seen_core_n = test_mode ? dac_rst_n : dac_rst_core_stage2;
+  assign dac_rst_seen_core_n = test_mode ? dac_rst_n : dac_rst_core_n;
 
   // Hold each FIFO side while either reset is seen in its domain
   assign fifo_write_rst_n = core_rst_n & dac_rst_seen_core_n;

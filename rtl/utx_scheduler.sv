@@ -237,7 +237,7 @@ module utx_scheduler
   for (genvar c = 0; c < 4; c++) begin : g_channel
 
     logic        mode;
-    logic        grid_hold;
+    logic        grid_follow;
     logic        armed;
     logic        judge;
     logic        drop_now;
@@ -279,21 +279,21 @@ module utx_scheduler
     assign mode = ch_cfg[c][0];
     assign length = header_word[10:0];
 
-    // Keep the grid of a released S-CDMA burst until its frame starts
+    // Place the frame grid with the integer of the last S-CDMA release's offset, the value whose fraction
+    // the channel's frames carry; follow the register only until the first S-CDMA release after reset or
+    // after a switch to S-CDMA. At the judgement phase TIMING_OFFSET holds the value that the release read.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        grid_hold <= 1'b0;
-      end else if (judge_phase) begin
-        if (release_now[c] && mode) begin
-          grid_hold <= 1'b1;
-        end else if (grid_tick[c]) begin
-          grid_hold <= 1'b0;
-        end
+        grid_follow <= 1'b1;
+      end else if (!mode) begin
+        grid_follow <= 1'b1;
+      end else if (release_now[c]) begin
+        grid_follow <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!grid_hold) begin
+      if (grid_follow || (release_now[c] && mode)) begin
         grid_ticks_used[c] <= timing_offset[c][31:5];
       end
     end
