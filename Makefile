@@ -136,6 +136,7 @@ endef
 top: top-base
 	$(call eco_round,top-eco,$(TOP_RESULTS)/6_final.odb)
 	$(call eco_round,top-eco2,$(TOP_ECO_RESULTS)/6_final.odb)
+	$(call eco_round,top-eco3,$(TOP_ECO2_RESULTS)/6_final.odb)
 
 # Scripted fix stage on an ECO round's result, first run on top_route_9 (flow/utx_top/eco_fix.tcl):
 # routes nets left without a wire or in two or more pieces (flow/utx_top/route_opens.py lists those),
@@ -174,8 +175,6 @@ top-eco2:
 top-eco2-fix:
 	$(call eco_fix,$(TOP_ECO2_RESULTS),eco2)
 
-# Rounds 3 to 6 are not part of make top: on top_route_11's layout, round 2 is the final one. They
-# mended what the rounds before them left on top_route_9's layout, and are kept as targets of their own.
 # Third ECO round, on the second round's fixed layout (first run on top_route_9): the clock tree's
 # own buffer inputs at the end of long nets, which the flow's tree does not hold to the slew limit
 # (scripts/checks/clock_tree.py read 25 pins over 150 ps at the typical corner, worst 275 ps).
@@ -191,6 +190,8 @@ top-eco3:
 top-eco3-fix:
 	$(call eco_fix,$(TOP_ECO3_RESULTS),eco3)
 
+# Rounds 4 to 6 are not part of make top, whose final layout is round 3's. They mended what the rounds
+# before them left on top_route_9's layout, and are kept as targets of their own.
 # Fourth ECO round, on the third round's fixed layout (first run on top_route_9): hold at one
 # endpoint (-0.018 ns at fast after the third round's fix stage) and the one clock net whose
 # repeaters still read over the limit, which gets wide wires (eco_clock.tcl)
@@ -243,7 +244,7 @@ SIGNOFF_CHAN_JOBS ?= 3
 signoff-chan: chan
 	$(SIGNOFF) run signoff/utx_chan.toml -j $(SIGNOFF_CHAN_JOBS)
 
-# The top's final layout is the sixth ECO round's
+# The top's final layout is the third ECO round's
 signoff-top: top signoff-chan
 	$(SIGNOFF) run signoff/utx_top.toml -j $(THREADS)
 
@@ -302,7 +303,7 @@ clean:
 # Hand-off views from the final databases, which must already exist
 HANDOFF_CHAN_RESULTS ?= $(CHAN_RESULTS)
 HANDOFF_CHAN_VIEWS ?= $(CHAN_VIEWS)
-HANDOFF_TOP_RESULTS ?= $(TOP_ECO2_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_ECO3_RESULTS)
 HANDOFF_OUT ?= build/handoff
 
 .PHONY: handoff

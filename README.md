@@ -71,7 +71,7 @@ The project needs these tools on the path: `signoff` (the sign-off command insta
 | `make ci` | The test command of CI: model unit tests, the top's testbench with coverage and mutants, the partition's testbench, partition flow through placement with `signoff --early`, top synthesis with `signoff --early`, and the floorplan check |
 | `make cases` | Regenerates the testbench cases in `tests/cases/` from the reference model |
 | `make tables` | Regenerates the RRC and sine tables in `rtl/` |
-| `make chan`, `make views`, `make top` | Builds the partition to GDS, its views for the top, and the top to GDS from `rtl/` with two ECO rounds on the routed database, each followed by its fix stage (`make top-eco`, `top-eco-fix`, `top-eco2`, `top-eco2-fix`). Round 2 is the top's final layout; rounds 3 to 6 (`make top-eco3` to `top-eco6-fix`) are targets of their own |
+| `make chan`, `make views`, `make top` | Builds the partition to GDS, its views for the top, and the top to GDS from `rtl/` with three ECO rounds on the routed database, each followed by its fix stage (`make top-eco`, `top-eco-fix` to `top-eco3`, `top-eco3-fix`). Round 3 is the top's final layout; rounds 4 to 6 (`make top-eco4` to `top-eco6-fix`) are targets of their own |
 | `make handoff` | Builds the hand-off views from the final databases into `build/handoff` (see `doc/handoff_views.rst`) |
 | `make bench-extra` | Runs the DAC FIFO testbench and the bench with the latency checks bound in |
 | `make signoff` | Rebuilds every level from a clean checkout and runs the sign-off of both levels and the project's own checks |
