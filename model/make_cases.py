@@ -1066,6 +1066,127 @@ def case_fraction():
     return case, end + 60
 
 
+def case_grid():
+    case = Case("grid", 1212, "S-CDMA frame grid on the last release's offset: an empty frame after a move of Oi on "
+                "channel 2, a frame with bursts on either side of a move of Oi on channel 3, a release held to the "
+                "grid's boundary after Oi rises on channel 1, and after Oi falls an early release that lengthens "
+                "the fill frame and a late head that waits and is dropped on channel 0")
+    profile = Profile.encode(QAM64, 0, 0)
+    mt = 2
+    offset2 = (10 << 5) | 27
+    moved2 = (11 << 5) | 2
+    offset3 = (10 << 5) | 24
+    moved3 = (11 << 5) | 1
+
+    # configure channels 2 and 3, pre-equalizer off
+    case.configure(2, SCDMA, 0, 0, mt, 0, offset2, carrier_increment(17.5), 0, 1800, {0: profile})
+    case.configure(3, SCDMA, 0, 0, mt, 0, offset3, carrier_increment(30.5), 0, 1800, {0: profile})
+
+    # send a full frame on channel 2
+    length = frame_ticks(0, 0)
+    lead = lead_ticks(0, mt)
+    ready = case.tick_late + 40
+    start2 = -(-(ready + length + lead + (offset2 >> 5)) // length) * length
+    anchor2 = start2 - lead - (offset2 >> 5)
+    case.burst(2, start2, 0, case.payload(words_for_symbols(profile, 128)))
+
+    # move channel 2's Oi while its frame is on air, with nothing queued behind it
+    case.wait_tick(anchor2 + 40)
+    case.top(2, TOP_TIMING_OFFSET, moved2)
+    case.read_top(2, TOP_TIMING_OFFSET, moved2, "TIMING_OFFSET[2] moved")
+
+    # send channel 3's first half early in its fill frame, two frames after channel 2's frame
+    start3 = start2 + 2 * length
+    fill3 = start3 - length - lead - (offset3 >> 5)
+    case.wait_tick(fill3 + 1)
+    case.burst(3, start3, 0, case.payload(words_for_symbols(profile, 64)), first_symbol=0)
+
+    # move channel 3's Oi after that release, then send the second half for the same frame
+    case.wait_tick(fill3 + 40)
+    case.top(3, TOP_TIMING_OFFSET, moved3)
+    case.read_top(3, TOP_TIMING_OFFSET, moved3, "TIMING_OFFSET[3] moved")
+    case.burst(3, start3, 0, case.payload(words_for_symbols(profile, 64)), first_symbol=64)
+    anchor3 = start3 - lead - (moved3 >> 5)
+    if case.tick_late + 80 > anchor3:
+        raise ValueError("grid: channel 3's second burst sent too close to its frame start")
+
+    # check status once both channels are quiet
+    end = anchor3 + 2 * length
+    case.wait_tick(end + 10)
+    for channel in (2, 3):
+        case.read_chan(channel, REG_STATUS, 0, f"STATUS[{channel}]")
+        case.read_top(channel, TOP_LATE_COUNT, 0, f"LATE_COUNT[{channel}]")
+        case.read_top(channel, TOP_QUEUE_LEVEL, 0, f"QUEUE_LEVEL[{channel}]")
+    case.read(ADDR_IRQ_STATUS, 0, "IRQ_STATUS")
+
+    # Configure channels 0 and 1. Channel 1 runs at rate code 1, so that no chip of the frame before a
+    # boundary moved by one tick falls in the tick before it.
+    mt0, mt1 = 5, 2
+    offset0 = (9 << 5) | 14
+    lowered0 = (8 << 5) | 30
+    dropped0 = (4 << 5) | 6
+    offset1 = (12 << 5) | 5
+    raised1 = (13 << 5) | 19
+    case.configure(0, SCDMA, 0, 0, mt0, 0, offset0, carrier_increment(9.0), 0, 1800, {0: profile})
+    case.configure(1, SCDMA, 1, 0, mt1, 0, offset1, carrier_increment(24.0), 0, 1800, {0: profile})
+
+    # send two back-to-back frames on channel 1, the second after the first one's frame start
+    length1 = frame_ticks(1, 0)
+    lead1 = lead_ticks(1, mt1)
+    ready = case.tick_late + 40
+    start1 = -(-(ready + length1 + lead1 + (offset1 >> 5)) // length1) * length1
+    anchor1 = start1 - lead1 - (offset1 >> 5)
+    case.burst(1, start1, 0, case.payload(words_for_symbols(profile, 128)))
+    case.wait_tick(anchor1 + 20)
+    case.burst(1, start1 + length1, 0, case.payload(words_for_symbols(profile, 128)))
+
+    # Raise channel 1's Oi by one tick and queue the third frame early. The register's window opens one tick
+    # before the second frame starts on the grid, and the burst must wait for that start.
+    case.wait_tick(anchor1 + 40)
+    case.top(1, TOP_TIMING_OFFSET, raised1)
+    case.read_top(1, TOP_TIMING_OFFSET, raised1, "TIMING_OFFSET[1] raised")
+    case.burst(1, start1 + 2 * length1, 0, case.payload(words_for_symbols(profile, 128)))
+    if case.tick_late + 20 > anchor1 + length1 - 1:
+        raise ValueError("grid: channel 1's third frame sent after its window opens")
+    end1 = anchor1 + 3 * length1
+
+    # send one frame on channel 0 while channel 1's second frame is on air
+    lead0 = lead_ticks(0, mt0)
+    case.wait_tick(anchor1 + length1 + 20)
+    ready = case.tick_late + 40
+    start0 = -(-(ready + length + lead0 + (offset0 >> 5)) // length) * length
+    anchor0 = start0 - lead0 - (offset0 >> 5)
+    case.burst(0, start0, 0, case.payload(words_for_symbols(profile, 128)))
+
+    # Lower channel 0's Oi by one tick and queue a burst for two frames later, to be released one tick after
+    # the empty frame between them starts. The empty frame keeps the interpolator's history at zero where the
+    # boundary moves.
+    case.wait_tick(anchor0 - length + 40)
+    case.top(0, TOP_TIMING_OFFSET, lowered0)
+    case.read_top(0, TOP_TIMING_OFFSET, lowered0, "TIMING_OFFSET[0] lowered")
+    case.burst(0, start0 + 2 * length, 0, case.payload(words_for_symbols(profile, 128)))
+    edge0 = start0 + 2 * length - lead0 - (lowered0 >> 5)
+
+    # Lower channel 0's Oi by four more ticks, then queue the next frame just before the grid's boundary
+    # for it. The burst is first judged in one of the next three ticks, where only the register's window
+    # holds, so it waits until the register's offset makes it late.
+    case.wait_tick(edge0 - length + 40)
+    case.top(0, TOP_TIMING_OFFSET, dropped0)
+    case.read_top(0, TOP_TIMING_OFFSET, dropped0, "TIMING_OFFSET[0] lowered again")
+    case.wait_tick(edge0 + length - 1)
+    case.burst(0, start0 + 3 * length, 0, case.payload(words_for_symbols(profile, 64)))
+
+    # check status once channels 0 and 1 are quiet
+    end = max(end1, edge0 + length) + length
+    case.wait_tick(end + 10)
+    for channel, late in ((0, 1), (1, 0)):
+        case.read_chan(channel, REG_STATUS, 0, f"STATUS[{channel}]")
+        case.read_top(channel, TOP_LATE_COUNT, late, f"LATE_COUNT[{channel}]")
+        case.read_top(channel, TOP_QUEUE_LEVEL, 0, f"QUEUE_LEVEL[{channel}]")
+    case.read(ADDR_IRQ_STATUS, 1 << 4, "IRQ_STATUS late[0]")
+    return case, end + 60
+
+
 CASES = {
     "workload": case_workload,
     "ranging": case_ranging,
@@ -1079,6 +1200,7 @@ CASES = {
     "overflow": case_overflow,
     "offset": case_offset,
     "fraction": case_fraction,
+    "grid": case_grid,
 }
 
 

@@ -252,6 +252,117 @@ def test_frame_takes_last_fraction():
         assert anchors == [(233, 0), (489, 0), (745, 9), (1001, 9)], (timing, anchors)
 
 
+def offset_write(actions, tick, value):
+    actions.append(dict(kind="write", cycle=tick * model.TICK_CYCLES,
+                        address=model.top_channel_address(0, model.TOP_TIMING_OFFSET), data=value))
+
+
+def anchor_list(modulator):
+    return [(anchor.tick, anchor.fraction) for anchor in modulator.channels[0].anchors]
+
+
+def test_grid_follows_register_before_release():
+    # no burst yet, so the move from Oi 5 to 7 places the next frames two ticks earlier
+    actions = scdma_actions(24)
+    offset_write(actions, 300, (7 << 5) | 3)
+    for timing in ("early", "late"):
+        anchors = anchor_list(model.Modulator(actions, 1000, timing).run())
+        assert anchors == [(233, 0), (487, 0), (743, 0), (999, 0)], (timing, anchors)
+
+
+def test_empty_frame_keeps_release_offset():
+    # the burst for air frame 768 goes out at Oi 5; the move to Oi 6 on air leaves the grid alone
+    actions = scdma_actions(24)
+    scdma_burst(actions, 100 * model.TICK_CYCLES, 768, 4, 0)
+    offset_write(actions, 800, (6 << 5) | 2)
+    for timing in ("early", "late"):
+        modulator = model.Modulator(actions, 1300, timing).run()
+        anchors = anchor_list(modulator)
+        assert anchors == [(233, 0), (489, 0), (745, 24), (1001, 24), (1257, 24)], (timing, anchors)
+        assert modulator.channels[0].timing_offset == (6 << 5) | 2
+
+
+def test_frame_takes_last_release_offset():
+    # burst A at 5 + 24/32, then burst B of the same frame at 6 + 9/32: the frame goes out on B's value
+    actions = scdma_actions(24)
+    scdma_burst(actions, 100 * model.TICK_CYCLES, 768, 4, 0)
+    offset_write(actions, 500, (6 << 5) | 9)
+    scdma_burst(actions, 510 * model.TICK_CYCLES, 768, 4, 64)
+    for timing in ("early", "late"):
+        anchors = anchor_list(model.Modulator(actions, 1200, timing).run())
+        assert anchors == [(233, 0), (489, 0), (744, 9), (1000, 9)], (timing, anchors)
+
+
+def test_grid_follows_register_after_switch():
+    # Oi 8 is written with the grid held at 5, and the grid takes it after a switch to TDMA and back
+    actions = scdma_actions(24)
+    scdma_burst(actions, 100 * model.TICK_CYCLES, 768, 4, 0)
+    offset_write(actions, 1100, 8 << 5)
+    address = model.top_channel_address(0, model.TOP_CH_CFG)
+    actions.append(dict(kind="write", cycle=1110 * model.TICK_CYCLES, address=address,
+                        data=model.encode_ch_cfg(0, 0)))
+    actions.append(dict(kind="write", cycle=1120 * model.TICK_CYCLES, address=address,
+                        data=model.encode_ch_cfg(1, 0)))
+    anchors = anchor_list(model.Modulator(actions, 1300).run())
+    assert anchors == [(233, 0), (489, 0), (745, 24), (1001, 24), (1254, 24)], anchors
+
+
+def released_tick(modulator, start):
+    for line in modulator.log:
+        if f"burst for {start} released" in line:
+            return int(line.split(":")[0].split()[1])
+    return None
+
+
+def test_grid_raised_release_waits_for_boundary():
+    # B fills frame 1024 at Oi 5, then Oi rises to 6 and C for 1280 is queued early. The register's window
+    # opens at tick 1000, one tick before B's frame edge at 1001, so C waits for 1001.
+    actions = scdma_actions(24)
+    scdma_burst(actions, 100 * model.TICK_CYCLES, 768, 4, 0)
+    scdma_burst(actions, 760 * model.TICK_CYCLES, 1024, 4, 0)
+    offset_write(actions, 800, (6 << 5) | 2)
+    scdma_burst(actions, 810 * model.TICK_CYCLES, 1280, 4, 0)
+    for timing in ("early", "late"):
+        modulator = model.Modulator(actions, 1600, timing).run()
+        anchors = anchor_list(modulator)
+        assert released_tick(modulator, 1280) == 1001, (timing, modulator.log)
+        assert anchors == [(233, 0), (489, 0), (745, 24), (1001, 24), (1256, 2), (1512, 2)], (timing, anchors)
+        assert [burst.state for burst in modulator.bursts] == ["launched"] * 3, timing
+
+
+def test_grid_lowered_late_head_dropped():
+    # Oi falls from 5 to 4 after A's release. Q for 1024 is queued at a cycle chosen for each timing, so
+    # that it is first judged in tick 1001, where only the register's window holds. It waits there and is
+    # dropped as late in tick 1002.
+    queued = {"early": 1000 * model.TICK_CYCLES + 5, "late": 998 * model.TICK_CYCLES + 5}
+    for timing in ("early", "late"):
+        actions = scdma_actions(24)
+        scdma_burst(actions, 100 * model.TICK_CYCLES, 768, 4, 0)
+        offset_write(actions, 600, (4 << 5) | 9)
+        scdma_burst(actions, queued[timing], 1024, 4, 0)
+        modulator = model.Modulator(actions, 1300, timing).run()
+        anchors = anchor_list(modulator)
+        assert [burst.state for burst in modulator.bursts] == ["launched", "dropped"], timing
+        assert any(line.startswith("tick 1002: channel 0 burst for 1024 dropped") for line in modulator.log), timing
+        assert modulator.channels[0].late_count == 1, timing
+        assert modulator.irq_status_value() == 1 << 4, timing
+        assert anchors == [(233, 0), (489, 0), (745, 24), (1001, 24), (1257, 24)], (timing, anchors)
+
+
+def test_grid_lowered_fill_frame_lengthens():
+    # Oi falls from 5 to 4 and C for 1024 is queued early. It is released in tick 746, one tick after
+    # A's frame edge, and the frame it fills runs 257 ticks, to 1002.
+    actions = scdma_actions(24)
+    scdma_burst(actions, 100 * model.TICK_CYCLES, 768, 4, 0)
+    offset_write(actions, 600, (4 << 5) | 9)
+    scdma_burst(actions, 610 * model.TICK_CYCLES, 1024, 4, 0)
+    for timing in ("early", "late"):
+        modulator = model.Modulator(actions, 1300, timing).run()
+        anchors = anchor_list(modulator)
+        assert released_tick(modulator, 1024) == 746, (timing, modulator.log)
+        assert anchors == [(233, 0), (489, 0), (745, 24), (1002, 9), (1258, 9)], (timing, anchors)
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 

@@ -538,8 +538,9 @@ class ChannelState:
         self.chain_mt = 0
         self.chain_eq = 0
 
-        # S-CDMA frames, and the fraction of the last burst released into one
+        # S-CDMA frames, placed and phased by the offset of the last S-CDMA release
         self.frame_fraction = 0
+        self.grid_ticks = None
         self.fill = None
         self.fill_bursts = []
         self.idle_start_tick = None
@@ -570,6 +571,11 @@ class ChannelState:
     @property
     def offset_fraction(self):
         return self.timing_offset & 31
+
+    @property
+    def frame_offset_ticks(self):
+        # The grid follows the register until the first S-CDMA release after reset or after a switch to S-CDMA.
+        return self.offset_ticks if self.grid_ticks is None else self.grid_ticks
 
     def set_status(self, bits, cycle):
         self.status_events.append((cycle, bits))
@@ -688,15 +694,12 @@ class Modulator:
             if offset == TOP_CH_CFG:
                 channel.ch_cfg = data & 0x1FFF
                 self.frame_grid_restart(channel)
+                if channel.config["mode"] == 0:
+                    channel.grid_ticks = None
             elif offset == TOP_TIMING_OFFSET:
-                moved = (data >> 5) != channel.offset_ticks
+                # Take the write at any time. Bursts latch the offset at release, and an S-CDMA grid that
+                # still follows the register has no burst in its frames.
                 channel.timing_offset = data
-                # Allow the write on a busy TDMA channel, whose bursts latch the
-                # offset at release. Only an S-CDMA frame grid has to be idle, and
-                # only when the integer part moves it, since the fraction also
-                # travels with each burst.
-                if channel.config["mode"] == 1 and moved:
-                    self.frame_grid_restart(channel)
             return
         if 0x800 <= address < 0x1000:
             channel = self.channels[(address - 0x800) >> 9]
@@ -875,7 +878,7 @@ class Modulator:
         config = channel.config
         length = frame_ticks(config["k"], config["size"])
         lead = lead_ticks(config["k"], config["mt"])
-        if (tick + channel.offset_ticks + lead) % length != 0:
+        if (tick + channel.frame_offset_ticks + lead) % length != 0:
             return
         cycle = tick * TICK_CYCLES
         launched = channel.fill
@@ -900,7 +903,7 @@ class Modulator:
             channel.idle_start_tick = tick if idle else None
             self.burst_start(channel, tick, idle)
             interval_ticks = 128 * symbol_ticks(config["k"])
-            first_interval = (tick + channel.offset_ticks + lead) // interval_ticks
+            first_interval = (tick + channel.frame_offset_ticks + lead) // interval_ticks
             frame_chips = []
             for interval in range(intervals):
                 frame_chips.extend(spread_interval(launched[128 * interval:128 * (interval + 1)],
@@ -966,10 +969,15 @@ class Modulator:
             length = frame_ticks(config["k"], config["size"])
             release = (burst.start - length - lead - channel.offset_ticks) & MASK32
             difference = (tick - release) & MASK32
+            grid_release = (burst.start - length - lead - channel.frame_offset_ticks) & MASK32
+            grid_difference = (tick - grid_release) & MASK32
             if burst.start % length != 0:
                 self.drop(channel, burst, cycle)
             elif difference < length:
-                self.release_scdma(channel, burst, tick)
+                # Release only inside the fill frame on the grid in use too, so that a moved Oi neither skips
+                # the next boundary nor brings back one that has passed. Otherwise the burst waits.
+                if grid_difference < length:
+                    self.release_scdma(channel, burst, tick)
             elif difference < HALF_RANGE:
                 self.drop(channel, burst, cycle)
 
@@ -1035,9 +1043,11 @@ class Modulator:
         if channel.idle_start_tick == tick:
             raise TimingAmbiguity(f"{burst.describe()} released on the tick of an idle burst start")
         self.latch(channel, burst)
-        # The frame takes the fraction of the last burst released into it. TDMA bursts leave it alone.
-        channel.frame_fraction = burst.fraction
         config = channel.config
+
+        # The frame takes the whole offset of the last burst released into it. TDMA bursts leave it alone.
+        channel.frame_fraction = burst.fraction
+        channel.grid_ticks = channel.offset_ticks
         capacity = (1 << config["size"]) * 128
         burst.state = "released"
         clear_cycles = self.timing["clear"] * (1 << config["size"]) * 16

@@ -60,6 +60,7 @@ module utx_scheduler
   // Results of the shared pipeline
   logic [3:0]       aligned;
   logic [3:0]       below;
+  logic [3:0]       grid_below;
   logic [3:0]       negative;
   logic [3:0]       grid_tick;
   logic [3:0][15:0] grid_index;
@@ -134,6 +135,7 @@ module utx_scheduler
   logic [4:0]  offset_exponent;
   logic [31:0] offset_total;
   logic [31:0] offset_grid_base;
+  logic [31:0] offset_grid_total;
   logic [31:0] offset_start;
 
   logic [1:0]  place_channel;
@@ -142,12 +144,14 @@ module utx_scheduler
   logic [4:0]  place_exponent;
   logic [31:0] place_release_offset;
   logic [31:0] place_grid_time;
+  logic [31:0] place_grid_release_offset;
   logic        place_aligned;
 
   logic [1:0]  compare_channel;
   logic        compare_mode;
   logic [4:0]  compare_exponent;
   logic [31:0] compare_difference;
+  logic [31:0] compare_grid_difference;
   logic        compare_aligned;
   logic        compare_grid_tick;
   logic [15:0] compare_grid_index;
@@ -185,6 +189,7 @@ module utx_scheduler
     offset_exponent <= select_exponent;
     offset_total <= {5'd0, select_ticks} + 32'(select_lead) + offset_frame;
     offset_grid_base <= {5'd0, select_grid_ticks} + 32'(select_lead);
+    offset_grid_total <= {5'd0, select_grid_ticks} + 32'(select_lead) + offset_frame;
     offset_start <= start_word[select_channel];
   end
 
@@ -198,6 +203,7 @@ module utx_scheduler
     place_exponent <= offset_exponent;
     place_release_offset <= offset_total - offset_start;
     place_grid_time <= timestamp + offset_grid_base;
+    place_grid_release_offset <= offset_grid_total - offset_start;
     place_aligned <= (offset_start & offset_window) == 32'd0;
   end
 
@@ -208,6 +214,7 @@ module utx_scheduler
     compare_mode <= place_mode;
     compare_exponent <= place_exponent;
     compare_difference <= timestamp + place_release_offset;
+    compare_grid_difference <= timestamp + place_grid_release_offset;
     compare_aligned <= place_aligned;
     compare_grid_tick <= (place_grid_time & place_frame_mask) == 32'd0;
     compare_grid_index <= 16'(place_grid_time >> (5'(place_rate) + 5'd8));
@@ -228,6 +235,7 @@ module utx_scheduler
     if (compare_valid[3]) begin
       aligned[compare_channel] <= compare_aligned;
       below[compare_channel] <= (compare_difference & ~compare_window) == 32'd0;
+      grid_below[compare_channel] <= (compare_grid_difference & ~compare_window) == 32'd0;
       negative[compare_channel] <= compare_difference[31];
       grid_tick[compare_channel] <= compare_grid_tick;
       grid_index[compare_channel] <= compare_grid_index;
@@ -308,7 +316,10 @@ module utx_scheduler
     end
 
     assign judge = judge_phase && state == WAIT && armed;
-    assign release_now[c] = judge && aligned[c] && below[c];
+    // Release an S-CDMA burst only in its fill frame on the grid in use as well, so that moving the grid
+    // to the new Oi neither skips the boundary ahead nor brings back one that has passed. A burst that
+    // the register's offset alone would release waits, and is dropped once that offset makes it late.
+    assign release_now[c] = judge && aligned[c] && below[c] && (!mode || grid_below[c]);
     assign drop_now = judge && !(aligned[c] && below[c]) && (!aligned[c] || !negative[c]);
 
     // Drive the channel's tick-aligned strobes

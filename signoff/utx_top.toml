@@ -3,9 +3,9 @@ include = "signoff/utx_top.limits.toml"
 design = "designs/utx_top.json"
 patience = 4
 
-# The layout is the second and last ECO round's on the base layout (make top); -D eco=eco judges the first.
+# The layout is the third and last ECO round's on the base layout (make top); -D eco=eco or eco2 judges an earlier round.
 [vars]
-eco = "eco2"
+eco = "eco3"
 
 [files]
 synth = "build/utx_top/results/ihp-sg13g2/utx_top/base/1_2_yosys.v"
@@ -69,7 +69,7 @@ files = [
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=ranging+offset", "+test=late+underrun", "+test=frames", "+test=unfinished+overflow",
             "+test=framing", "+test=commit", "+test=rates", "+test=resets +seed=1", "+test=ports +seed=2", "+test=bist",
-            "+test=resets+fraction +seed=5"]
+            "+test=resets+fraction+grid +seed=5"]
 
 # scan chains are stitched after placement
 [[inserted]]
