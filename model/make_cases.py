@@ -1187,6 +1187,63 @@ def case_grid():
     return case, end + 60
 
 
+def case_boundary():
+    case = Case("boundary", 1313, "S-CDMA frame boundaries moved by one tick at rate code 0, half a chip off the "
+                "chip grid: a full frame shortened by a release whose Oi rose on channel 1, and one lengthened "
+                "by a release whose Oi fell on channel 0")
+    profile = Profile.encode(QAM64, 0, 0)
+    words = words_for_symbols(profile, 128)
+    mt0, mt1 = 5, 2
+    offset0 = (76 << 5) | 14
+    lowered0 = (75 << 5) | 14
+    offset1 = (12 << 5) | 5
+    raised1 = (13 << 5) | 5
+
+    # configure channels 0 and 1, pre-equalizer off
+    case.configure(0, SCDMA, 0, 0, mt0, 0, offset0, carrier_increment(9.0), 0, 1800, {0: profile}, readback=False)
+    case.configure(1, SCDMA, 0, 0, mt1, 0, offset1, carrier_increment(24.0), 0, 1800, {0: profile}, readback=False)
+
+    # Queue channel 1's first frame and channel 0's, one frame later. Channel 0's larger Oi puts its moved
+    # boundary about 70 ticks ahead of channel 1's, so that the two moves leave separate traces at the DAC.
+    length = frame_ticks(0, 0)
+    lead0 = lead_ticks(0, mt0)
+    lead1 = lead_ticks(0, mt1)
+    ready = case.tick_late + 40
+    start = -(-(ready + length + lead1 + (offset1 >> 5)) // length) * length
+    anchor1 = start - lead1 - (offset1 >> 5)
+    anchor0 = start + length - lead0 - (offset0 >> 5)
+    case.burst(1, start, 0, case.payload(words))
+    case.burst(0, start + length, 0, case.payload(words))
+
+    # Send channel 1's second frame after its first frame starts. A burst released on the tick where a
+    # frame leaves an idle channel is refused by the model, so the shortened frame is the second one.
+    case.wait_tick(anchor1 + 20)
+    case.burst(1, start + length, 0, case.payload(words))
+
+    # Raise channel 1's Oi and lower channel 0's by one tick, then queue the frames that move the boundaries.
+    # Channel 1's third frame waits for the grid's boundary and starts one tick early. Channel 0's second
+    # frame is released one tick after its grid's boundary and starts one tick late.
+    case.wait_tick(anchor1 + 40)
+    case.top(1, TOP_TIMING_OFFSET, raised1)
+    case.top(0, TOP_TIMING_OFFSET, lowered0)
+    case.read_top(1, TOP_TIMING_OFFSET, raised1, "TIMING_OFFSET[1] raised")
+    case.read_top(0, TOP_TIMING_OFFSET, lowered0, "TIMING_OFFSET[0] lowered")
+    case.burst(1, start + 2 * length, 0, case.payload(words))
+    case.burst(0, start + 2 * length, 0, case.payload(words))
+    if case.tick_late + 20 > anchor0:
+        raise ValueError("boundary: channel 0's second frame sent too close to its release")
+
+    # check status once both channels are quiet
+    end = anchor1 + 3 * length
+    case.wait_tick(end + 10)
+    for channel in range(2):
+        case.read_chan(channel, REG_STATUS, 0, f"STATUS[{channel}]")
+        case.read_top(channel, TOP_LATE_COUNT, 0, f"LATE_COUNT[{channel}]")
+        case.read_top(channel, TOP_QUEUE_LEVEL, 0, f"QUEUE_LEVEL[{channel}]")
+    case.read(ADDR_IRQ_STATUS, 0, "IRQ_STATUS")
+    return case, end + 60
+
+
 CASES = {
     "workload": case_workload,
     "ranging": case_ranging,
@@ -1201,6 +1258,7 @@ CASES = {
     "offset": case_offset,
     "fraction": case_fraction,
     "grid": case_grid,
+    "boundary": case_boundary,
 }
 
 

@@ -1176,7 +1176,7 @@ module utx_tb;
   function automatic bit known_case(input string name);
     case (name)
       "workload", "ranging", "late", "frames", "unfinished", "framing", "commit", "rates", "underrun", "overflow",
-      "offset", "fraction", "grid": begin
+      "offset", "fraction", "grid", "boundary": begin
         return 1'b1;
       end
       default: begin

@@ -92,6 +92,7 @@ if [ "$faults" -eq 0 ]; then
   run decap pass $checks/decap.py "${decap_arguments[@]}"
   run ir_split pass $checks/ir_split.py --partition-report "$signoff_chan/report.json" \
     --top-report "$signoff_top/report.json"
+  run bench_case pass $checks/bench_case.py --test boundary
 else
   # Faults: each check must catch what is planted in it or in its bad case
   run xprop_fault fail $checks/xprop.py --plant "${netlist_arguments[@]}"
