@@ -43,6 +43,11 @@ Sign-off on the GDS merged again
 
 At the start of top_route_11 the partition's flow merged its GDS again (``runs/top_route_11.rst``), so the file that the top reads (SHA-256 5a3050de) is not the one that the sign-off above read (19f90e93). ``signoff run signoff/utx_chan.toml --release -j 4`` and the recording run (``--record --only bench,size,placement,routing,power,slack,constrained,exceptions -j 3``) ran again on it on 28 December, at commit e12f282, from 09:04 to 10:16 UTC, beside the top's ECO round 3. The release run gave SIGNOFF PASS with 31 checks, ``frozen``, ``rebuilt`` and ``levels`` not applicable. Its figures equal the first run's: setup +0.230 ns, hold +0.055 ns, 43.28 mW, coverage 99.67% of lines and 99.27% of branches, mutants 28 of 30 and 18 of 20 with the same four survivors, faults 8 of 8, IR drop 0.218%, and record 19 of 19. The recording run's figures equal those in ``runs/signoff.csv``, so the file did not change. This run used the testbench of 30cc537, whose register accesses are served by one process; its bench, coverage and mutant results match the first run's. ``runs/chan_route_9_signoff.txt`` now lists this run's checks.
 
+Sign-off with the grid case
+---------------------------
+
+The partition's layout did not change for the scheduler's S-CDMA grid fix (row Q9), but its bench runs the top's RTL, the reference model and the cases, which did. ``signoff run signoff/utx_chan.toml --release -j 3`` and the recording run beside it ran again on the same GDS (5a3050de) at commit ece7010, from 16:35 to 17:48 UTC on 28 December, beside the top's flow. The release run gave SIGNOFF PASS with 31 checks, among them bench 15 of 15 (the run ``resets+fraction+grid +seed=5`` included), coverage, mutants 2 of 2 items, faults 8 of 8, drc, lvs and record 19 of 19. Its figures equal the runs before: setup +0.230 ns, hold +0.055 ns, 43.28 mW. The recording run left ``runs/signoff.csv`` unchanged. ``runs/chan_route_9_signoff.txt`` now lists this run's checks.
+
 Picture: ``chan_route_9.png``, the flow's own picture of the final layout (``reports/.../6_finish``'s ``final_all``).
 
 .. image:: chan_route_9.png
