@@ -173,7 +173,9 @@ reason = "registers are word aligned"
 # DAC FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dac_fifo.read_gray", "u_dac_fifo.read_ptr[4]", "u_dac_fifo.underflow_toggle", "u_dac_fifo.write_gray", "u_dac_fifo.write_ptr[4]"]
+# A pointer's top bit is the same flop in binary and in Gray, and synthesis keeps either name: top_route_12's
+# netlist has write_gray[4] and read_ptr[4].
+from = ["u_dac_fifo.read_gray", "u_dac_fifo.read_ptr[4]", "u_dac_fifo.underflow_toggle", "u_dac_fifo.write_gray"]
 reason = "Gray pointers and the underflow toggle, each into a two-stage synchronizer"
 
 [[crossing]]
