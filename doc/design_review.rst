@@ -165,8 +165,8 @@ The plan was read against the requirements for faults in normal operation, at li
    * - Q6
      - The top closes only after six scripted ECO rounds, each mending what the one before left, because the base flow's tree does not route round the queue SRAMs. A derivative outline would need new rounds by hand.
      - minor
-     - Partly fixed. With the 140 um queue strip (top_route_11), sign-off's slack, electrical and clocks checks passed after the first round, and ``make top`` now ends after two rounds. The project's clock-tree check still fails on both rounds: 50 pins of the tree's own buffers and pads over 150 ps at the typical corner. Round 3's clock step, which mends such pins, did not finish, and folding it into the base flow is still to be done.
-     - ``runs/top_route_11.rst``: sign-off's timing checks on rounds 1 and 2, and ``scripts/checks/clock_tree.py`` on both. A top flow that passes every check with at most one ECO round. Open.
+     - Partly fixed. With the 140 um queue strip (top_route_11), sign-off's slack, electrical and clocks checks passed after the first round, but the project's clock-tree check failed on rounds 1 and 2 (50 pins of the tree's own buffers and pads over 150 ps at the typical corner) and passed after round 3's clock step. ``make top`` therefore ends after three rounds (top_route_12). Folding the clock step into the base flow is still to be done.
+     - ``runs/top_route_11.rst`` and ``runs/top_route_12.rst``: sign-off's timing checks on each round, and ``scripts/checks/clock_tree.py``. A top flow that passes every check with at most one ECO round. Open.
    * - Q7
      - An S-CDMA anchor cleared the frame's timing fraction, so a frame with no burst reached its anchor with fraction 0. The last ``RRC_SPAN/2 + 1 + mt`` chips of the frame before it, still in the pre-equalizer and the shaping interpolator, then went out up to 31/32 tick from their ranged time, at the end of every grant whose fraction is not 0.
      - serious

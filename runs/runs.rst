@@ -276,5 +276,15 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 0 (router)
      - not read
      - not read
+   * - top_route_12
+     - utx_top
+     - ``make top THREADS=12`` on the RTL with the S-CDMA grid fix (row Q9), from synthesis in an empty top build folder: base routed with 0 violations, three ECO rounds, round 3 the clock step; clock-tree check passes (top_route_12.rst)
+     - +0.128
+     - 0
+     - +0.035
+     - 0
+     - 0 (router)
+     - 22,073 (placed)
+     - 448,676
 
 Testbench runs that decided something are recorded beside the flow runs: ``offset_case.rst`` (the ``TIMING_OFFSET`` case on release 1.0 and on the fix of 59e12ad), ``fraction_reset_case.rst`` (the ``fraction`` case and the ``rst_n`` clear of ``dac_data`` on release 1.1's RTL and on the fixes) and ``grid_case.rst`` (the S-CDMA frame offset cases ``grid`` and ``boundary``).

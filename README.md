@@ -8,29 +8,30 @@ Release 1.1 is commit 0193396. It is release 1.0 with one functional fix, made i
 
 ## Current state
 
-This commit is not a release. `rtl/` is release 1.0's RTL with three changes, and both levels were laid out anew from it:
+This commit is not a release. `rtl/` is release 1.0's RTL with four changes, and both levels were laid out anew from it:
 
 - the `TIMING_OFFSET` write window of release 1.1 (row Q1), which release 1.1 made in metal only;
 - an S-CDMA frame with no burst keeps the fraction of the frame before it, so the last chips of a grant leave the shaping interpolator at their own burst's phase (row Q7, bench case `fraction`);
-- `dac_data` takes the FIFO read side's reset, so it goes to zero as soon as either reset asserts, and `dac_rst_n` reaches the FIFO's write side through two `clk` flip-flops, so that the FIFO flags that `IRQ_STATUS` samples are cleared on a clock edge (row Q8).
+- `dac_data` takes the FIFO read side's reset, so it goes to zero as soon as either reset asserts, and `dac_rst_n` reaches the FIFO's write side through a two-flop synchronizer on `clk` (`utx_sync2`), so that the FIFO flags that `IRQ_STATUS` samples are cleared on a clock edge (row Q8);
+- every S-CDMA frame is placed, grid and fraction, with the whole `TIMING_OFFSET` value of the channel's last S-CDMA release, and an S-CDMA burst is released only inside its fill frame on the grid in use (row Q9, bench case `grid`).
 
-The bench checks for Q7 and Q8 each failed on the RTL before its fix and pass after it (`runs/fraction_reset_case.rst`).
+The bench checks for Q7, Q8 and Q9 each failed on the RTL before its fix and pass after it (`runs/fraction_reset_case.rst`, `runs/grid_case.rst`).
 
-The partition's new layout, chan_route_9, was built by `make views THREADS=12` in a build folder that started empty. `signoff run signoff/utx_chan.toml --release` gave SIGNOFF PASS with 31 checks, among them bench 15 of 15, mutants 28 of 30 and 18 of 20, faults 8 of 8, drc, lvs and record. Setup is +0.230 ns at slow, hold +0.055 ns at fast, and power 43.28 mW (`runs/chan_route_9.rst`, `runs/signoff.csv`).
+The partition's layout is chan_route_9, built by `make views THREADS=12` in a build folder that started empty. Q9 changed only the top's scheduler, so the partition's layout did not change, but its bench runs the top's RTL, model and cases. `signoff run signoff/utx_chan.toml --release` ran again at commit ece7010 and gave SIGNOFF PASS with 31 checks, among them bench 15 of 15, mutants, faults 8 of 8, drc, lvs and record. Setup is +0.230 ns at slow, hold +0.055 ns at fast, and power 43.28 mW (`runs/chan_route_9.rst`, `runs/signoff.csv`).
 
-The top's new layout is top_route_11 (`runs/top_route_11.rst`), built by `make top THREADS=12` on chan_route_9's views in the same build folder, from top_route_10's synthesis. Its queue strip is 140 um instead of 100 um, and global routing keeps half of TopMetal1's tracks, because in top_route_10 the detailed route had stalled over `u_queue1`, where more nets crossed the SRAM than TopMetal1 can carry over it (`doc/plan.rst`, section Floorplan). The base flow's detailed route ended with no violation, and `make top` now ends after two ECO rounds. On round 2's layout, every sign-off check that had ended by the landing passed: among them slack (setup +0.184 ns at slow, hold +0.061 ns at fast), electrical, clocks, routing, equiv, rtl, gatesim, bench (16 of 16) and coverage. drc, lvs, mutants, levels, goals and record had not ended. Faults passed 13 of 13 on the current RTL in a run of its own. The release run `signoff run signoff/utx_top.toml --release` had not ended when the work landed (`runs/top_route_11.rst` lists what it had passed), and it cannot pass, because its `levels` check needs a partition sign-off on the partition's current GDS (below). So the top is not signed off on this RTL.
+The top's layout is top_route_12 (`runs/top_route_12.rst`), built by `make -o views -o chan top THREADS=12` from synthesis on in a top build folder that started empty, on chan_route_9's views (which `views` would have left unchanged), with three ECO rounds. Round 3, the clock step, is now part of `make top` and gives the final layout. Sign-off's recording run passed its eight checks and wrote the top's figures into `runs/signoff.csv`: setup +0.128 ns at slow, hold +0.035 ns at fast, 200.10 mW with the partitions. The first release run failed `crossings` on one stale name in the crossing list (`runs/top_route_12.rst`), and the release run at commit 4555f2b had not ended when this was written, so the top is not signed off on this RTL.
 
-The project's own checks on round 2 (`bash scripts/checks/run_all.sh`, without `make bench-extra`, which passed on this RTL before): 7 of 9 passed: xprop, the memory BIST on the synthesised and the final netlists, scan shift (11 of 11 top chains, 2 of 2 in the partition), flat timing (setup +0.184 ns, hold +0.055 ns), spares (0 of 20,236 top cells out of reach, which clears release 1.1's pending row) and decap (0 of 8,625 gaps). The clock-tree check failed (below), and the IR split could not run without the top's sign-off report (`runs/top_route_11_checks.txt`). `make handoff` passed on these layouts before the last documents were committed, so its manifest names a commit with local changes.
+The project's own checks on round 3 (`bash scripts/checks/run_all.sh`): 8 of 10 passed: xprop, the memory BIST on the synthesised and the final netlists, scan shift (11 of 11 top chains, 2 of 2 in the partition), flat timing (setup +0.111 ns, hold +0.042 ns), clock tree (0 pins over 150 ps at the typical corner, insertion 4.275 ns, skew 0.604 ns), spares and decap. The IR split could not run, because the release run had emptied the top's sign-off folder that it reads, and `bench_case` fails on the case `boundary` (below). `make bench-extra` passed (`runs/top_route_12_checks.txt`).
 
-CI's command (`.ci/run`) ran at commit 30cc537 in a fresh clone with an empty `HOME` and passed in 1372 s, while layout and sign-off runs shared the machine. Before that commit, the testbench took 13 minutes to compile (20 to 40 minutes under load) in each of its builds, and the last CI run on record stopped at its limit of 10800 s. The testbench now serves every register access from one process, so that Verilator no longer copies the access into each call site (bench 265 s, coverage 378 s and mutants 877 s at the top in that run).
+CI's command (`.ci/run`) ran at commit 30cc537 in a fresh clone with an empty `HOME` and passed in 1372 s, while layout and sign-off runs shared the machine. It has not run locally since the grid case was added, which lengthened the bench run `resets+fraction+grid` from 1.4 s to 2.2 s.
 
-Release 1.1's ECO is kept in `eco/offset/` and is used by neither the build nor CI: the RTL patch and `apply.sh`, the metal-only stage `eco_offset.tcl`, the ECO's design and sign-off configuration (`utx_top-offset.json`, `utx_top-offset.toml`) and `check_base.py`. They run at commit 4cdcd46, where they sit in `eco/`, `flow/utx_top/`, `designs/`, `signoff/` and `scripts/`.
+Release 1.1's ECO is kept in `eco/offset/` and is used by neither the build nor CI: the RTL patch and `apply.sh`, the metal-only stage `eco_offset.tcl`, the ECO's design and sign-off configuration (`utx_top-offset.json`, `utx_top-offset.toml`) and `check_base.py`. They run at commit 4cdcd46, where they sit in `eco/`, `flow/utx_top/`, `designs/`, `signoff/` and `scripts/`. ECO rounds 4 to 6 (`make top-eco4` to `top-eco6-fix`) mended what the first three rounds left on top_route_9's layout; they are kept as targets of their own and are not part of `make top`.
 
 Still open:
 
-- The partition's sign-off ran again on its current GDS and gave SIGNOFF PASS with 31 checks (`runs/chan_route_9.rst`). The top's release run on round 2 then passed 31 checks and ended SIGNOFF FAIL on `levels` alone, because the pending row `utx_top:levels` still stood with nothing failing under it; its partition item passed. The row is removed, and the release run has not run again, so the top is not signed off on this RTL (`runs/top_route_11.rst`). The top's figures in `runs/signoff.csv` are now top_route_11's (198.84 mW with the partitions).
-- The clock-tree check fails on the top's layout (`signoff/pending`, key `clock_tree`): 50 pins of the top's tree over 150 ps at the typical corner in each mode, worst 258 ps at a balancing pad's input (`clock_pad_37310873/A`). They are inputs of the tree's own buffers and pads at the far ends of long nets, which sign-off's clock and electrical checks do not hold to 150 ps. ECO round 3 (`make top-eco3 top-eco3-fix`) then ran on this layout: the check passed on it (0 pins over 150 ps at typical, worst 145 ps) with setup +0.157 ns and hold +0.051 ns in sign-off's slack check, but round 3 is not yet part of `make top` or of a release run. Until the top passes both, it does not meet every target, and release 1.1 remains the released design.
-- `make release` has not run in a fresh clone on these commits. The partition was built from an empty build folder; the top's base flow reused top_route_10's synthesis and floorplan stage from the same RTL.
+- The top's release run on top_route_12 had not ended when this was written, and the IR split of the own checks has not run on it.
+- `make release` has not run in a fresh clone on these commits. Both levels were built from empty build folders, in separate runs.
+- A release that moves an S-CDMA frame boundary by an odd number of ticks at rate code 0 loses one chip at that boundary in the partition: the last data chip of a shortened frame, or an idle chip of a lengthened one, which the reference model keeps. The case `boundary` shows it (343 DAC mismatches, `scripts/checks/bench_case.py`), and it stays a miss in `signoff/pending` (key `boundary`), because the partition's RTL was not changed.
 - No run shows that `dac_rst_n` now clears the FIFO's write side on a clock edge (row Q8). A zero-delay simulation cannot tell the two forms apart.
 - A frame whose burst has another fraction than the frame before it re-phases the last chips of that frame, and so do back-to-back TDMA bursts with different fractions (`doc/interface.rst`, section Timebase and release). The model does the same, so no case fails on it.
 - The review's items P5 (thin hold margins), Q5 (partition hold at fast on a frame buffer's byte-mask input) and Q6 (ECO rounds, partly fixed) stay open (`doc/design_review.rst`).
