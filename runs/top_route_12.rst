@@ -53,9 +53,11 @@ Sign-off
 - The recording run (``--record --only bench,size,placement,routing,power,slack,constrained,exceptions``) passed its eight checks and wrote the top's figures into ``runs/signoff.csv``: setup +0.128 ns at slow, hold +0.035 ns at fast, 200.10 mW with the partitions, cell area 448,676 um2, wire length 2,016,630 um, 12,643 synthesised cells.
 - The release run failed ``crossings`` with 8 of 9 items: ``u_dac_fifo.write_ptr[4]: matches no crossing that an earlier entry has not taken``. The top bit of the FIFO's binary write pointer and of its Gray copy is one flop, and this synthesis kept the name ``write_gray[4]`` (top_route_11's kept ``write_ptr[4]``), which the ``write_gray`` entry already takes. Every other check that had ended by 20:00 had passed, among them slack (60 of 60), electrical, clocks, bench (16 of 16), gatesim, equiv, rtl, lvs and ir. The run was stopped, the stale name taken out of ``signoff/utx_top.toml`` (4555f2b), and ``make release-top SIGNOFF_TOP_JOBS=10`` started again at 20:00. In that run ``crossings`` passed 9 of 9.
 
-RELEASE_PLACEHOLDER
+The second release run (``signoff run signoff/utx_top.toml --release -j 10``, commit 4555f2b) ended at 21:07 with SIGNOFF PASS and 32 checks, ``frozen`` and ``rebuilt`` not applicable: among them bench 16 of 16, coverage, mutants, gatesim, equiv, rtl, crossings 9 of 9, slack 60 of 60, clocks, electrical, drc (3,596 s), lvs, ir, levels (on the partition's release run of ece7010), goals, faults 13 of 13 and record 20 of 20 (``runs/top_route_12_signoff.txt``).
 
 Own checks
 ----------
 
-``bash scripts/checks/run_all.sh`` on round 3, with the extraction of the first release run, passed 8 of 10 in 2,243 s (``runs/top_route_12_checks.txt``). The clock-tree check passed: 0 pins over 150 ps at the typical corner, insertion 4.275 ns and skew 0.604 ns over 18,099 clock pins; worst 144 ps at ``clkbuf_leaf_125_clock_top_net_regs/A``; at slow, which is reported only, the worst pin reads 178 ps. It gave the same figures again on the second release run's extraction (``runs/top_route_12_clock_tree.txt``). Flat timing gave setup +0.111 ns (``func``, slow) and hold +0.042 ns (``shift``, fast). The IR split could not run because the second release run had emptied the folder whose report it reads, and ``bench_case`` failed on the case ``boundary`` as listed in ``signoff/pending``. ``make bench-extra`` passed (the DAC FIFO bench and the latency checks, 12 of 12).
+``bash scripts/checks/run_all.sh`` on round 3, with the extraction of the first release run, passed 8 of 10 in 2,243 s (``runs/top_route_12_checks.txt``). The clock-tree check passed: 0 pins over 150 ps at the typical corner, insertion 4.275 ns and skew 0.604 ns over 18,099 clock pins; worst 144 ps at ``clkbuf_leaf_125_clock_top_net_regs/A``; at slow, which is reported only, the worst pin reads 178 ps. It gave the same figures again on the second release run's extraction (``runs/top_route_12_clock_tree.txt``). Flat timing gave setup +0.111 ns (``func``, slow) and hold +0.042 ns (``shift``, fast). The IR split could not run then, because the second release run had emptied the folder whose report it reads. Run alone on that run's report it passed: 0.218% in the partition and 0.264% at the top, 0.481% together (limit 1.6%). ``bench_case`` failed on the case ``boundary`` as listed in ``signoff/pending``. ``make bench-extra`` passed (the DAC FIFO bench and the latency checks, 12 of 12).
+
+``make handoff`` ran on round 3 and chan_route_9 at commit 551b80c and passed in 533 s (78 files in its manifest).

@@ -19,17 +19,16 @@ The bench checks for Q7, Q8 and Q9 each failed on the RTL before its fix and pas
 
 The partition's layout is chan_route_9, built by `make views THREADS=12` in a build folder that started empty. Q9 changed only the top's scheduler, so the partition's layout did not change, but its bench runs the top's RTL, model and cases. `signoff run signoff/utx_chan.toml --release` ran again at commit ece7010 and gave SIGNOFF PASS with 31 checks, among them bench 15 of 15, mutants, faults 8 of 8, drc, lvs and record. Setup is +0.230 ns at slow, hold +0.055 ns at fast, and power 43.28 mW (`runs/chan_route_9.rst`, `runs/signoff.csv`).
 
-The top's layout is top_route_12 (`runs/top_route_12.rst`), built by `make -o views -o chan top THREADS=12` from synthesis on in a top build folder that started empty, on chan_route_9's views (which `views` would have left unchanged), with three ECO rounds. Round 3, the clock step, is now part of `make top` and gives the final layout. Sign-off's recording run passed its eight checks and wrote the top's figures into `runs/signoff.csv`: setup +0.128 ns at slow, hold +0.035 ns at fast, 200.10 mW with the partitions. The first release run failed `crossings` on one stale name in the crossing list (`runs/top_route_12.rst`), and the release run at commit 4555f2b had not ended when this was written, so the top is not signed off on this RTL.
+The top's layout is top_route_12 (`runs/top_route_12.rst`), built by `make -o views -o chan top THREADS=12` from synthesis on in a top build folder that started empty, on chan_route_9's views (which `views` would have left unchanged), with three ECO rounds. Round 3, the clock step, is now part of `make top` and gives the final layout. Sign-off's recording run passed its eight checks and wrote the top's figures into `runs/signoff.csv`: setup +0.128 ns at slow, hold +0.035 ns at fast, 200.10 mW with the partitions. The first release run failed `crossings` on one stale name in the crossing list, and `signoff run signoff/utx_top.toml --release` at commit 4555f2b then gave SIGNOFF PASS with 32 checks, among them bench 16 of 16, mutants, faults 13 of 13, drc, lvs, levels and record (`runs/top_route_12.rst`, `runs/top_route_12_signoff.txt`). Both levels are therefore signed off by sign-off on this RTL. The design as a whole is not, because the project's own check `bench_case` fails (below).
 
-The project's own checks on round 3 (`bash scripts/checks/run_all.sh`): 8 of 10 passed: xprop, the memory BIST on the synthesised and the final netlists, scan shift (11 of 11 top chains, 2 of 2 in the partition), flat timing (setup +0.111 ns, hold +0.042 ns), clock tree (0 pins over 150 ps at the typical corner, insertion 4.275 ns, skew 0.604 ns), spares and decap. The IR split could not run, because the release run had emptied the top's sign-off folder that it reads, and `bench_case` fails on the case `boundary` (below). `make bench-extra` passed (`runs/top_route_12_checks.txt`).
+The project's own checks on round 3 (`bash scripts/checks/run_all.sh`): 9 of 10 passed: xprop, the memory BIST on the synthesised and the final netlists, scan shift (11 of 11 top chains, 2 of 2 in the partition), flat timing (setup +0.111 ns, hold +0.042 ns), clock tree (0 pins over 150 ps at the typical corner, insertion 4.275 ns, skew 0.604 ns), spares, decap and the IR split (0.481% in all, run alone on the passing release run's report, because the full run had found that folder emptied by the release run in progress). `bench_case` fails on the case `boundary` (below). `make bench-extra` passed (`runs/top_route_12_checks.txt`). `make handoff` passed on these layouts at commit 551b80c and wrote 78 files.
 
-CI's command (`.ci/run`) ran at commit 30cc537 in a fresh clone with an empty `HOME` and passed in 1372 s, while layout and sign-off runs shared the machine. It has not run locally since the grid case was added, which lengthened the bench run `resets+fraction+grid` from 1.4 s to 2.2 s.
+CI's command (`.ci/run`) ran at commit 30cc537 in a fresh clone with an empty `HOME` and passed in 1372 s, while layout and sign-off runs shared the machine. It ran again at commit 551b80c, with the grid and boundary cases, in a fresh clone with an empty `HOME`, and passed in 806 s.
 
 Release 1.1's ECO is kept in `eco/offset/` and is used by neither the build nor CI: the RTL patch and `apply.sh`, the metal-only stage `eco_offset.tcl`, the ECO's design and sign-off configuration (`utx_top-offset.json`, `utx_top-offset.toml`) and `check_base.py`. They run at commit 4cdcd46, where they sit in `eco/`, `flow/utx_top/`, `designs/`, `signoff/` and `scripts/`. ECO rounds 4 to 6 (`make top-eco4` to `top-eco6-fix`) mended what the first three rounds left on top_route_9's layout; they are kept as targets of their own and are not part of `make top`.
 
 Still open:
 
-- The top's release run on top_route_12 had not ended when this was written, and the IR split of the own checks has not run on it.
 - `make release` has not run in a fresh clone on these commits. Both levels were built from empty build folders, in separate runs.
 - A release that moves an S-CDMA frame boundary by an odd number of ticks at rate code 0 loses one chip at that boundary in the partition: the last data chip of a shortened frame, or an idle chip of a lengthened one, which the reference model keeps. The case `boundary` shows it (343 DAC mismatches, `scripts/checks/bench_case.py`), and it stays a miss in `signoff/pending` (key `boundary`), because the partition's RTL was not changed.
 - No run shows that `dac_rst_n` now clears the FIFO's write side on a clock edge (row Q8). A zero-delay simulation cannot tell the two forms apart.
