@@ -270,7 +270,7 @@ While ``mb_en`` is high the three SRAMs are on their BIST ports. A write (``mb_w
 Channel behaviour
 -----------------
 
-A channel sends zero when it has no burst. In TDMA the symbol clock starts on ``sync_tick``: symbol j of the burst is due at the mapper's output ``26 + j x 26 x 2^k`` cycles after it. A symbol that is not ready by then is sent as zero, together with every later symbol of that burst, the burst's remaining words are drained, and ``STATUS.underrun`` is set. A TDMA burst of length 0 sends nothing. Its ``sync_tick`` swaps a pending commit, and the NCO and the idle time stay as they were.
+A channel sends zero when it has no burst. In TDMA the symbol clock starts on ``sync_tick``: symbol j of the burst is due at the mapper's output ``26 + j x 26 x 2^k`` cycles after it. A new ``sync_tick`` ends the symbol clock of the previous burst, and only the symbols of that burst that are due no later than the new ``sync_tick`` are sent. A symbol that is not ready when it is due is sent as zero, together with every later symbol of that burst, the burst's remaining words are drained, and ``STATUS.underrun`` is set. A TDMA burst of length 0 sends nothing. Its ``sync_tick`` swaps a pending commit, and the NCO and the idle time stay as they were.
 
 In S-CDMA the buffers swap on every ``sync_tick``. The mapper clears the first K x 16 words of the buffer that it fills, then writes each symbol of a burst at position ``first_symbol + j``. A burst that has not finished at the swap, or whose next position is K x 128 or more, ends there. Its remaining words are drained and ``STATUS.frame`` is set. Symbols that were not written are spread as zero.
 

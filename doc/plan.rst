@@ -343,7 +343,7 @@ The interpolator emits 2 samples a tick, indexed by e, counted from the anchor: 
 
    ``P = (e << (5 - k)) - 128 + (Of << 1 >> k)``
 
-The newest symbol in use is ``j = P >> 7`` (symbol j of the burst entered at e = 4 x 2^k x j), and the phase is ``p = P mod 128``. With ``y_b[j]`` the pre-equalizer output for symbol j of the anchor's burst, and the symbols before the anchor taken from the previous burst's stream as they were,
+The newest symbol in use is ``j = P >> 7`` (symbol j of the burst entered at e = 4 x 2^k x j), and the phase is ``p = P mod 128``. With ``y_b[j]`` the pre-equalizer output for symbol j of the anchor's burst, and the symbols before the anchor taken from the previous burst's stream as they were, in TDMA only those due at the mapper no later than the anchor,
 
    ``u[e] = sat_14((sum over m = 0..RRC_SPAN-1 of y_b[j - m] h[p + 128 m] + 2^12) >> 13)``
 

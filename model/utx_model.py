@@ -555,6 +555,7 @@ class ChannelState:
         self.chips = []
         self.tap_sets = []
         self.chip_source = None
+        self.last_chip_tick = None
 
         # NCO and gain
         self.nco_events = []
@@ -1032,7 +1033,7 @@ class Modulator:
                 return (0, 0)
             return (64 * symbols[index][0], 64 * symbols[index][1])
 
-        self.set_anchor(channel, tick, burst.k, burst.fraction, source)
+        self.set_anchor(channel, tick, burst.k, burst.fraction, source, tdma=True)
 
     def release_scdma(self, channel, burst, tick):
         cycle = tick * TICK_CYCLES
@@ -1082,7 +1083,16 @@ class Modulator:
 
     # Chip stream
 
-    def set_anchor(self, channel, tick, k, fraction, source):
+    def set_anchor(self, channel, tick, k, fraction, source, tdma=False):
+        # Take back the previous stream's symbol entered on the tick before a
+        # TDMA anchor. It would be due at the mapper one tick after the new
+        # sync_tick, which restarts the symbol clock, so it is never sent.
+        # S-CDMA keeps every chip entered before its anchor.
+        if tdma and channel.last_chip_tick == tick - 1:
+            channel.chips.pop()
+            channel.tap_sets.pop()
+            channel.last_chip_tick = None
+
         anchor = Anchor(tick, len(channel.chips), k, fraction)
         channel.anchor = anchor
         channel.anchors.append(anchor)
@@ -1098,6 +1108,7 @@ class Modulator:
             return
         channel.chips.append(channel.chip_source(offset // period))
         channel.tap_sets.append(self.current_taps(channel))
+        channel.last_chip_tick = tick
 
     # Signal chain
 
