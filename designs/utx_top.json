@@ -83,7 +83,7 @@
       "+test=resets +seed=1",
       "+test=ports +seed=2",
       "+test=bist",
-      "+test=resets+fraction+grid +seed=5"
+      "+test=resets+fraction+grid+boundary +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements for faults in normal operation, at limits, in error cases and across mode changes, and its budgets were recomputed. Each row gives a failing case, its severity, the fix that the plan now carries or the reason why there is none, and the testbench run or flow run that covers it. Bench runs are named by their ``+test`` plusarg. Rows S1 to S5 come from a second reading of the plan after the first fixes. Rows P1 to P7 come from a review of the first full pass, top run 7 and partition run 6, before release 1.0. Rows Q1 to Q6 come from a review of release 1.0 and its RTL, and rows Q7 to Q9 from a review of release 1.1's RTL. P5, Q5 and Q6 are open, and their rows give the reason.
+The plan was read against the requirements for faults in normal operation, at limits, in error cases and across mode changes, and its budgets were recomputed. Each row gives a failing case, its severity, the fix that the plan now carries or the reason why there is none, and the testbench run or flow run that covers it. Bench runs are named by their ``+test`` plusarg. Rows S1 to S5 come from a second reading of the plan after the first fixes. Rows P1 to P7 come from a review of the first full pass, top run 7 and partition run 6, before release 1.0. Rows Q1 to Q6 come from a review of release 1.0 and its RTL, rows Q7 to Q9 from a review of release 1.1's RTL, and row Q10 from the bench case written for Q9. P5, Q5 and Q6 are open, and their rows give the reason.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,7 @@ The plan was read against the requirements for faults in normal operation, at li
      - An S-CDMA anchor cleared the frame's timing fraction, so a frame with no burst reached its anchor with fraction 0. The last ``RRC_SPAN/2 + 1 + mt`` chips of the frame before it, still in the pre-equalizer and the shaping interpolator, then went out up to 31/32 tick from their ranged time, at the end of every grant whose fraction is not 0.
      - serious
      - The mapper keeps the fraction of the last burst released into a frame until the next one, and only reset clears it. A frame without a burst keeps the fraction of the frame before it, in the RTL, the reference model and the plan (section Shaping interpolator).
-     - ``fraction``, in the run ``resets+fraction+grid``: one burst at ``Oi`` 5 and ``Of`` 24/32 with nothing after it on channel 0, and a frame with bursts at two fractions on channel 1. The RTL before the fix gave 644 mismatches from the empty frame's anchor on.
+     - ``fraction``, in the run ``resets+fraction+grid+boundary``: one burst at ``Oi`` 5 and ``Of`` 24/32 with nothing after it on channel 0, and a frame with bursts at two fractions on channel 1. The RTL before the fix gave 644 mismatches from the empty frame's anchor on.
    * - Q8
      - ``dac_data`` was reset by ``dac_rst_n`` alone, while ``rst_n`` cleared the FIFO read pointer and flags that drive it asynchronously. A ``dac_clk`` edge inside that clear could send one sample of any value up to full scale, or a metastable one, to the DAC. In the same way ``dac_rst_n`` cleared the FIFO's overflow and underflow pulses asynchronously while ``IRQ_STATUS`` samples them under ``rst_n``.
      - serious
@@ -181,4 +181,9 @@ The plan was read against the requirements for faults in normal operation, at li
      - An S-CDMA frame took its grid from ``Oi`` and its fraction from ``Of`` of ``TIMING_OFFSET`` at different moments. The grid followed the register except from a release until that burst's frame started, while the fraction came from the last burst released into the frame. A write that moved ``Oi`` after the last release moved the grid under chips that kept their fraction, and two bursts of one frame released on either side of such a write were placed with the first one's ``Oi`` and the second one's ``Of``. Chips went out up to one tick from any offset that was written.
      - serious
      - Each S-CDMA release loads the grid with its own ``Oi``, so every frame is placed with the whole offset of the channel's last release, and a frame without a burst keeps the offset of the frame before it. The grid follows the register only until the first S-CDMA release after reset or after a switch to S-CDMA. A burst is released only inside its fill frame on the grid in use as well as on the register's offset, so that a release never skips or repeats a frame boundary. The interface (section Timebase and release), the plan (section Shaping interpolator) and the reference model give the same rule.
-     - ``grid``, in the run ``resets+fraction+grid``: on channel 2 one burst at ``Oi`` 10 and ``Of`` 27/32, then a write of 11 x 32 + 2 while its frame is on air and no burst after it. On channel 3 two bursts of one frame released on either side of a write from 10 x 32 + 24 to 11 x 32 + 1. On channels 1 and 0 ``Oi`` moves up and down under bursts queued early and late (``doc/interface.rst``, requests that meet). The RTL before the fix gave 14,925 mismatches in this case, and the first form of the fix, without the grid window, 5,253, with frames merged on channel 1 and a frame sent twice on channel 0.
+     - ``grid``, in the run ``resets+fraction+grid+boundary``: on channel 2 one burst at ``Oi`` 10 and ``Of`` 27/32, then a write of 11 x 32 + 2 while its frame is on air and no burst after it. On channel 3 two bursts of one frame released on either side of a write from 10 x 32 + 24 to 11 x 32 + 1. On channels 1 and 0 ``Oi`` moves up and down under bursts queued early and late (``doc/interface.rst``, requests that meet). The RTL before the fix gave 14,925 mismatches in this case, and the first form of the fix, without the grid window, 5,253, with frames merged on channel 1 and a frame sent twice on channel 0.
+   * - Q10
+     - A release that moved an S-CDMA frame boundary so that a chip period started in the tick before the new ``sync_tick`` lost that chip. The timing unit gave chip 0 of the new frame 13 cycles after it, the spreader restarted its sixteen reads on chip 0 at read 12 of the earlier chip, and the pre-equalizer's capture register and start count kept only the later of two chips. In a shortened frame the last data chip was lost, so the despreading of the frame's last interval failed at every code. A ranging update that moves ``Oi`` by one tick during a grant does this.
+     - serious
+     - The spreader holds a chip that starts while the earlier one still reads, and hands it on at its own time. The earlier chip keeps reading the buffer that was on air when it began, and the buffer's clearing waits for it. The pre-equalizer writes each chip into a 25-entry line as it arrives, queues the chips' settings, runs its multiply-accumulates back to back until the late one has caught up, and hands every output on 68 cycles after its chip. The interface (section Timebase and release) and the plan (sections Spreader and Pre-equalizer) state the rule.
+     - ``boundary``, in the run ``resets+fraction+grid+boundary``: at rate code 0 a frame lengthened by one tick on channel 0 and a full frame shortened by one tick on channel 1, whose pre-equalizer is on and whose 24 active coefficients are read while its multiply-accumulates catch up, and at rate code 1 a frame lengthened by one tick on channel 3 and a full frame shortened by three ticks on channel 2. The RTL before the fix gave 1,147 mismatches in this case: 203 on channel 0, 306 on channel 1, 310 on channel 2 and 328 on channel 3, each after its moved boundary.

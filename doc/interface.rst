@@ -198,7 +198,7 @@ The head burst of queue c is judged in every tick that begins with its two heade
 
 FL is the S-CDMA frame length, ``K x 128 x 2^(k+1)`` ticks with K = 2^(frame size code), K = 1 to 16. The frame grid's ``Oi`` differs from the register's only after a write that moved it (see below). A burst that the register's ``Oi`` releases outside its fill frame on the grid then waits, and is dropped when the register's ``Oi`` makes it late. A dropped burst's words are read out of the queue and thrown away. The late count of the channel increments and ``IRQ_STATUS.late[c]`` is set.
 
-Channel timing offset and configuration are latched for each burst at its release. The fraction ``Of`` travels with the burst (descriptor bits 31:27), so the integer and the fraction of one offset act on the same burst. An S-CDMA channel places each frame, its grid and its fraction together, with the whole offset of its last S-CDMA release. A frame whose bursts were released with different offsets therefore takes the last one's, and a frame that holds no burst keeps the offset of the frame before it, so the last chips of a grant leave the interpolator at their own burst's offset. Until the channel's first S-CDMA release after reset or after a switch to S-CDMA, the grid follows ``Oi`` in the register. A release whose ``Oi`` differs from the grid's moves the next frame boundary by the difference, so the frame then filling is that much shorter or longer. When the next frame holds a burst with another fraction, the chips of the frame before it that are still in the interpolator go on at the new fraction, and the same holds for back-to-back TDMA bursts.
+Channel timing offset and configuration are latched for each burst at its release. The fraction ``Of`` travels with the burst (descriptor bits 31:27), so the integer and the fraction of one offset act on the same burst. An S-CDMA channel places each frame, its grid and its fraction together, with the whole offset of its last S-CDMA release. A frame whose bursts were released with different offsets therefore takes the last one's, and a frame that holds no burst keeps the offset of the frame before it, so the last chips of a grant leave the interpolator at their own burst's offset. Until the channel's first S-CDMA release after reset or after a switch to S-CDMA, the grid follows ``Oi`` in the register. A release whose ``Oi`` differs from the grid's moves the next frame boundary by the difference, so the frame then filling is that much shorter or longer. A chip whose period starts before the new boundary is sent whole, even where the move leaves its period one tick long. When the next frame holds a burst with another fraction, the chips of the frame before it that are still in the interpolator go on at the new fraction, and the same holds for back-to-back TDMA bursts.
 
 A ``TIMING_OFFSET`` write acts whole, in whatever cycle of the tick it arrives. The register block takes it only at the end of phase 9 or 10 of a tick, after every judgement of that tick has read its offset, so the new value is first read, integer and fraction together, by the channel's judgement in the next tick. A write whose address and data are both held by the end of phase 8 is taken in that tick if no other transfer is then in service, up to its response handshake. Otherwise it waits for the first window after that. Its response, and any transfer behind it, can therefore come up to 12 core cycles later than for another top register. Writes to the other registers are not held.
 
@@ -423,7 +423,10 @@ This section gives the outcome wherever two requests can meet on one register, m
      - ``offset``, in the run ``ranging+offset``: 26 TDMA releases on each of channels 3 and 0. In each step the next offset is written one core cycle later against the release tick than in the step before, from the last cycle of the tick before it on, so that the 26 writes meet every phase at both ``axil_clk`` parities. Each write moves ``Oi`` by one tick and changes ``Of``. Each burst must go out on the offset written in the step before and match the model sample for sample, and ``LATE_COUNT``, ``QUEUE_LEVEL``, ``STATUS`` and ``IRQ_STATUS`` must read 0. A write that the window of the tick before the release could take is not swept, because the model cannot place the window to the cycle. Check ``utx_timestamp_checks`` asserts in every tick that ``TIMING_OFFSET[c]`` keeps one value from phase c - 1, where the grid copy is read, to phase 8, and prints the phase of the first 20 changes in a run. Release 1.0's RTL fails both (``runs/offset_case.rst``).
    * - ``TIMING_OFFSET`` write that moves ``Oi`` while an S-CDMA channel has bursts in its frames
      - The frames keep the grid of the last release until the next release, which moves the grid to its own offset. A burst that the new ``Oi`` would release before its fill frame begins on the grid waits for that frame. One that reaches the head of its queue after the grid's boundary but before the new ``Oi`` makes it late waits and is then dropped as late.
-     - ``grid``, in the run ``resets+fraction+grid``. On channel 1 ``Oi`` rises by one tick and the next frame's burst, queued early, must wait for the grid's boundary. On channel 0 ``Oi`` falls by one tick under a burst queued early, whose fill frame must last 257 ticks, and then by four ticks under a burst judged only after the grid's boundary, which must be dropped as late (``LATE_COUNT`` 1). The four-tick move leaves room for the bench's uncertainty over the cycle of the first judgement. On channels 2 and 3 a write moves ``Oi`` after a frame's last release and between two releases into one frame. Every sample must match the model.
+     - ``grid``, in the run ``resets+fraction+grid+boundary``. On channel 1 ``Oi`` rises by one tick and the next frame's burst, queued early, must wait for the grid's boundary. On channel 0 ``Oi`` falls by one tick under a burst queued early, whose fill frame must last 257 ticks, and then by four ticks under a burst judged only after the grid's boundary, which must be dropped as late (``LATE_COUNT`` 1). The four-tick move leaves room for the bench's uncertainty over the cycle of the first judgement. On channels 2 and 3 a write moves ``Oi`` after a frame's last release and between two releases into one frame. Every sample must match the model.
+   * - A release that moves an S-CDMA frame boundary so that a chip period starts in the tick before the new ``sync_tick``
+     - The chip is sent whole, as in any other chip period, and chip 0 of the new frame follows it one tick later. In a frame that the move shortens it is the frame's last data chip, and in one that the move lengthens it is an idle chip of value zero.
+     - ``boundary``, in the run ``resets+fraction+grid+boundary``: at rate code 0 a full frame shortened by one tick on channel 1, with its pre-equalizer on and its 24 active coefficients read while the multiply-accumulates catch up, and a frame lengthened by one tick on channel 0, and at rate code 1 a full frame shortened by three ticks on channel 2 and a frame lengthened by one tick on channel 3. Every sample must match the model.
    * - Event on an ``IRQ_STATUS`` bit in the core cycle of the write that clears it
      - The event wins, and the bit stays set. This holds for ``framing``, ``late`` and both FIFO flags. The ``channel`` bits are read-only and follow the channels' ``STATUS``.
      - ``late`` (a clear of ``late[0]`` swept over 26 cycles around 26 late drops). Check ``utx_regs_checks``, reached once in ``late``.
@@ -434,8 +437,8 @@ This section gives the outcome wherever two requests can meet on one register, m
      - Never the same word. The reader reads only words that the SRAM holds, and the writer stops at 255 words. The SRAM has no conflict handling of its own.
      - Check ``utx_queue_checks`` at the SRAM ports, reached in every run.
    * - Pre-equalizer coefficient read against a host access
-     - The multiply-accumulate reads on 24 cycles of each 26-cycle slot. A host access waits for a free cycle, at most 24 cycles at the top rate, and is served in the next.
-     - Check ``utx_preeq_checks`` (at most 25 cycles from request to service). ``commit``, ``rates`` and ``workload`` reach 25 cycles.
+     - The multiply-accumulate reads on 24 cycles of each 26-cycle slot. After two chips one tick apart at a moved S-CDMA frame boundary, it runs without a gap until the late chip has caught up, and a host access that waits at the end of one takes the next cycle before the next one starts. A host access waits for a free cycle, at most 24 cycles at the top rate, and is served in the next.
+     - Check ``utx_preeq_checks`` (at most 25 cycles from request to service). ``commit``, ``rates`` and ``workload`` reach 25 cycles. ``boundary`` reads 24 coefficients while the multiply-accumulates catch up on channel 1, and ten of them take the cycle between two.
    * - Shadow write, then a commit
      - A shadow write is acknowledged only once the RAM holds it, so a commit that follows it takes it along.
      - ``ports`` (24 shadow writes, a commit, then every ``ACTIVE`` word read back)

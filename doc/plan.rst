@@ -203,7 +203,7 @@ Mutant 12 of the top's draw takes a write with strobes 1110 as complete. The run
 
 The scores below come from ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/strobe_mutants`` and the same for ``signoff/utx_chan.toml`` with ``--out build/signoff/strobe_mutants_chan``. Both draws are sign-off's own, with no ``--seed``. Both hold the same 50 mutants as in the runs mutants_top and mutants_chan, and the partition's verdicts did not change. Between those runs and these, the ``TIMING_OFFSET`` write window in ``utx_scheduler`` became a register, which moved that file's mutants in the top's draw down by three lines and added none.
 
-The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The scores above are release 1.1's, on the RTL before the fixes of rows Q7 and Q8. The partition's release run on the current RTL (chan_route_9) gave the same scores and survivors. On the current RTL, ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants,faults`` (out folder ``utx_top.function2``) passed bench 16 of 16, coverage at 99.6% of lines and 98.8% of branches by the design's bench, and mutants with 26 of 30 (86.7%) and 19 of 20 (95%) by the design's bench alone, with the survivors 6, 9 and 30 over all modules. It was stopped in its faults before the landing.
+The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The scores above are release 1.1's, on the RTL before the fixes of rows Q7 and Q8. The partition's release run on the current RTL (chan_route_9) gave the same scores and survivors. On the current RTL, ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants,faults`` (out folder ``utx_top.function2``) passed bench 16 of 16, coverage at 99.6% of lines and 98.8% of branches by the design's bench, and mutants with 26 of 30 (86.7%) and 19 of 20 (95%) by the design's bench alone, with the survivors 6, 9 and 30 over all modules. It was stopped in its faults before the landing. On the RTL with the fix of row Q10, ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 8`` (out folder ``boundary.function``) passed bench 16 of 16, coverage at 99.7% of lines and 99.0% of branches, and mutants with 26 of 30 (86.7%) and 19 of 20 (95%) by the design's bench alone, with the survivors 6, 7 and 30 over all modules.
 
 .. list-table::
    :header-rows: 1
@@ -244,8 +244,9 @@ An extra bench does not count at a release. The design's bench alone catches 26 
 Survivors at the top:
 
 - 6, ``utx_cic5.sv:138``, ``u_chan3``: bit 9 of the constant in ``value < -20'sd8192`` inverted, which moves the lower clipping bound of ``v_i`` to -7680. No input reaches it. The pre-equalizer output is clipped to 12 bits, and the largest sum of ``|h|`` over the taps of one phase of the shaping table is 14048, so the shaping interpolator's output stays within +-3512. Each output phase of the fixed interpolator weights two or three inputs with non-negative coefficients that sum to 25 and then divides by 32, so ``v`` stays within +-2744. Both the bound at -8192 and the mutated one at -7680 lie far outside that range. A copy of the RTL with the mutant passes the twelve runs and both new cases.
-- 9, ``utx_spreader.sv:101``, ``u_chan3``: ``chip_latched[6]`` is cleared in cycles without ``chip_go``, where it should hold. Reading the RTL shows that this changes no output. ``chip_latched`` is read only by ``fold_second``, which runs every cycle. Its result reaches the chips only as ``code_start``, taken when ``lane_first[2]`` is high, four cycles after ``chip_go``. That value was computed from ``chip_latched`` in the cycle right after ``chip_go``, before the held value matters. The prover did not decide it in its minute.
-- 30, ``utx_preeq.sv:258``, ``u_chan0``: ``ram_en`` is 1 in every cycle out of reset, so the coefficient RAM reads ``ram_addr`` again in idle cycles. ``ram_wr`` stays 0 there, so these are reads of the last address. Nothing uses ``read_word`` in those cycles: each MAC step and each host read takes the word of its own read, at a fixed delay. ``signoff`` sets such reads aside ("reads that no output uses") when its analysis finishes, and here it did not.
+- 7, ``utx_spreader.sv:129``, ``u_chan0`` (draw on the RTL with the fix of row Q10): ``held_last_chip`` stuck at 0. A chip is held only when its ``chip_go`` comes one tick after the one before, while that chip still reads. The timing unit gives ``chip_go`` once a chip period, at least two ticks apart, except at an anchor, which restarts the period and sets ``chip_index`` to 0. A held chip is therefore always chip 0 of a frame, and ``held_last_chip`` is 0 with or without the mutant.
+- 9, ``utx_spreader.sv:101``, ``u_chan3`` (earlier draws): ``chip_latched[6]`` is cleared in cycles without ``chip_go``, where it should hold. Reading the RTL shows that this changes no output. ``chip_latched`` is read only by ``fold_second``, which runs every cycle. Its result reaches the chips only as ``code_start``, taken when ``lane_first[2]`` is high, four cycles after ``chip_go``. That value was computed from ``chip_latched`` in the cycle right after ``chip_go``, before the held value matters. The prover did not decide it in its minute.
+- 30, ``utx_preeq.sv:258`` (``utx_preeq.sv:286`` in the draw on the RTL with the fix of row Q10), ``u_chan0``: ``ram_en`` is 1 in every cycle out of reset, so the coefficient RAM reads ``ram_addr`` again in idle cycles. ``ram_wr`` stays 0 there, so these are reads of the last address. Nothing uses ``read_word`` in those cycles: each MAC step and each host read takes the word of its own read, at a fixed delay. ``signoff`` sets such reads aside ("reads that no output uses") when its analysis finishes, and here it did not.
 
 Survivors in the partition:
 
@@ -317,7 +318,7 @@ Codes hop every interval. In the interval whose number is n (``sync_index`` plus
 
 The chip value is the sum over the 128 codes of symbol times code chip, separately for I and Q, an 11-bit number.
 
-Chips of a frame are emitted one per chip period from the ``sync_tick`` that starts the frame, chip 0 of interval 0 first.
+Chips of a frame are emitted one per chip period from the ``sync_tick`` that starts the frame, chip 0 of interval 0 first. A chip whose period starts before the next frame's ``sync_tick`` is emitted even when a moved boundary leaves its period one tick long. Its sixteen reads then run into that ``sync_tick``, from the buffer that was on air when they began, and the buffer's clearing waits for them. Chip 0 of the new frame is read right after them, 3 cycles later than usual, and still reaches the pre-equalizer 39 cycles after its ``sync_tick``.
 
 In TDMA the spreader is bypassed. The chip value is the symbol level times 64.
 
@@ -329,6 +330,8 @@ Input x[n] is the complex 11-bit chip value, one per chip period. With the 24 co
    ``y[n] = sat_12((sum over t = 0..23 of c[t] x[n - t] + 2^13) >> 14)``
 
 computed separately for the real and imaginary part of the complex product. When the pre-equalizer is off, c[mt] is 0x4000 and the other taps are zero, so the delay through the equalizer does not change.
+
+The multiply-accumulate of chip n starts 23 cycles after x[n], or as soon as the one before it ends, and y[n] leaves 68 cycles after x[n] in every case. Two chips one tick apart, at a moved S-CDMA frame boundary, put the second one's start 11 cycles late (12 where a host access takes the cycle between them). The ones after it then run back to back and catch up by two cycles a chip at the top rate, or by one where a host access takes the cycle between two of them. A host access that waits at the end of a multiply-accumulate takes the next cycle first. The chip delay line has 25 entries, so that x[n + 1] can be written before the multiply-accumulate of x[n] has read its oldest tap.
 
 Shaping interpolator
 ~~~~~~~~~~~~~~~~~~~~

@@ -176,18 +176,19 @@ class Case:
             for index, value in (profiles or {}).items():
                 self.read_chan(channel, REG_PROFILE + index, value, f"PROFILE[{channel}][{index}]")
 
-    def shadow(self, channel, taps):
-        for tap, (real, imag) in enumerate(taps):
+    def shadow(self, channel, taps, first=0):
+        for tap, (real, imag) in enumerate(taps, first):
             self.chan(channel, REG_SHADOW + tap, coefficient_word(real, imag))
 
-    def random_taps(self, main_tap, spread=0x600, main=0x3C00):
+    def random_taps(self, main_tap, spread=0x600, main=0x3C00, generator=None):
+        generator = generator or self.random
         taps = []
         for tap in range(model.TAPS):
             if tap == main_tap:
-                taps.append((main + self.random.randint(-0x100, 0x100), self.random.randint(-0x200, 0x200)))
+                taps.append((main + generator.randint(-0x100, 0x100), generator.randint(-0x200, 0x200)))
             else:
                 scale = spread // (1 + abs(tap - main_tap))
-                taps.append((self.random.randint(-scale, scale), self.random.randint(-scale, scale)))
+                taps.append((generator.randint(-scale, scale), generator.randint(-scale, scale)))
         return taps
 
     # Model and files
@@ -1188,52 +1189,126 @@ def case_grid():
 
 
 def case_boundary():
-    case = Case("boundary", 1313, "S-CDMA frame boundaries moved by one tick at rate code 0, half a chip off the "
-                "chip grid: a full frame shortened by a release whose Oi rose on channel 1, and one lengthened "
-                "by a release whose Oi fell on channel 0")
+    case = Case("boundary", 1313, "S-CDMA frame boundaries moved so that a chip period starts in the tick before "
+                "the new frame start: at rate code 0 a full frame shortened by one tick on channel 1, with the "
+                "pre-equalizer on and its active set read over the move, and one lengthened by one tick on "
+                "channel 0, at rate code 1 a full frame shortened by three ticks on channel 2 and one lengthened "
+                "by one tick on channel 3")
     profile = Profile.encode(QAM64, 0, 0)
     words = words_for_symbols(profile, 128)
-    mt0, mt1 = 5, 2
+    mt0, mt1, mt2, mt3 = 5, 2, 3, 4
     offset0 = (76 << 5) | 14
     lowered0 = (75 << 5) | 14
     offset1 = (12 << 5) | 5
     raised1 = (13 << 5) | 5
+    offset2 = (204 << 5) | 9
+    raised2 = (207 << 5) | 9
+    offset3 = (100 << 5) | 21
+    lowered3 = (99 << 5) | 21
 
-    # configure channels 0 and 1, pre-equalizer off
+    # configure channels 0 and 1, pre-equalizer on for channel 1 only
     case.configure(0, SCDMA, 0, 0, mt0, 0, offset0, carrier_increment(9.0), 0, 1800, {0: profile}, readback=False)
-    case.configure(1, SCDMA, 0, 0, mt1, 0, offset1, carrier_increment(24.0), 0, 1800, {0: profile}, readback=False)
+    case.configure(1, SCDMA, 0, 0, mt1, 1, offset1, carrier_increment(24.0), 0, 1800, {0: profile}, readback=False)
 
-    # Queue channel 1's first frame and channel 0's, one frame later. Channel 0's larger Oi puts its moved
-    # boundary about 70 ticks ahead of channel 1's, so that the two moves leave separate traces at the DAC.
+    # Queue the first frames of channels 0 and 1. Channel 1 moves its boundary one frame after channel 0, so
+    # that the two moves leave separate traces at the DAC, and its first frame leaves room to load and commit
+    # its shadow set. Channel 1's payloads are drawn up front, so that channel 0 keeps its words.
     length = frame_ticks(0, 0)
     lead0 = lead_ticks(0, mt0)
     lead1 = lead_ticks(0, mt1)
     ready = case.tick_late + 40
-    start = -(-(ready + length + lead1 + (offset1 >> 5)) // length) * length
+    start = -(-(ready + 2 * length + lead1 + (offset1 >> 5)) // length) * length
     anchor1 = start - lead1 - (offset1 >> 5)
-    anchor0 = start + length - lead0 - (offset0 >> 5)
-    case.burst(1, start, 0, case.payload(words))
+    anchor0 = start - lead0 - (offset0 >> 5)
+    first1 = case.payload(words)
+    first0 = case.payload(words)
+    second1 = case.payload(words)
+    third1 = case.payload(words)
+    case.burst(1, start, 0, first1)
+    case.burst(0, start, 0, first0)
+
+    # Configure channels 2 and 3 at rate code 1. Their payloads come from a generator of their own, so that
+    # channels 0 and 1 keep the words and samples that they had without them.
+    others = random.Random(1314)
+    case.configure(2, SCDMA, 1, 0, mt2, 0, offset2, carrier_increment(16.5), 0, 1800, {0: profile}, readback=False)
+    case.configure(3, SCDMA, 1, 0, mt3, 0, offset3, carrier_increment(31.5), 0, 1800, {0: profile}, readback=False)
+
+    # Queue the first frames of channels 2 and 3. The offsets put channel 3's grid 100 ticks behind
+    # channel 2's, and both moved boundaries some 400 ticks after the last one before them.
+    slow_length = frame_ticks(1, 0)
+    lead2 = lead_ticks(1, mt2)
+    lead3 = lead_ticks(1, mt3)
+    ready = case.tick_late + 40
+    start2 = -(-(ready + slow_length + lead2 + (offset2 >> 5)) // slow_length) * slow_length
+    start3 = -(-(ready + slow_length + lead3 + (offset3 >> 5)) // slow_length) * slow_length
+    anchor2 = start2 - lead2 - (offset2 >> 5)
+    anchor3 = start3 - lead3 - (offset3 >> 5)
+    case.burst(2, start2, 0, [others.getrandbits(32) for _ in range(words)])
+    case.burst(3, start3, 0, [others.getrandbits(32) for _ in range(words)])
+
+    # Load channel 1's shadow set, then commit it once the first fill frame has begun. The commit waits for
+    # the frame's start, so every chip on air uses the new set. The set comes from a generator of its own.
+    taps1 = case.random_taps(mt1, spread=0x1000, generator=random.Random(1315))
+    case.shadow(1, taps1)
+    case.wait_tick(anchor1 - length + 10)
+    case.chan(1, REG_EQ_CTRL, 1)
+    case.read_chan(1, REG_EQ_CTRL, 1, "EQ_CTRL[1] pending")
+    if case.tick_late + 10 > anchor1:
+        raise ValueError("boundary: channel 1's commit too close to its first frame")
+
+    # Lower channel 0's Oi by one tick and queue its second frame, which is released one tick after its
+    # grid's boundary and starts one tick late
+    case.wait_tick(anchor0 - 120)
+    case.top(0, TOP_TIMING_OFFSET, lowered0)
+    case.read_top(0, TOP_TIMING_OFFSET, lowered0, "TIMING_OFFSET[0] lowered")
     case.burst(0, start + length, 0, case.payload(words))
+    if case.tick_late + 20 > anchor0:
+        raise ValueError("boundary: channel 0's second frame sent too close to its release")
 
     # Send channel 1's second frame after its first frame starts. A burst released on the tick where a
     # frame leaves an idle channel is refused by the model, so the shortened frame is the second one.
     case.wait_tick(anchor1 + 20)
-    case.burst(1, start + length, 0, case.payload(words))
+    case.burst(1, start + length, 0, second1)
+    case.read_chan(1, REG_EQ_CTRL, 2, "EQ_CTRL[1] swapped")
 
-    # Raise channel 1's Oi and lower channel 0's by one tick, then queue the frames that move the boundaries.
-    # Channel 1's third frame waits for the grid's boundary and starts one tick early. Channel 0's second
-    # frame is released one tick after its grid's boundary and starts one tick late.
+    # Raise channel 1's Oi by one tick and queue its third frame, which waits for the grid's boundary and
+    # starts one tick early
     case.wait_tick(anchor1 + 40)
     case.top(1, TOP_TIMING_OFFSET, raised1)
-    case.top(0, TOP_TIMING_OFFSET, lowered0)
     case.read_top(1, TOP_TIMING_OFFSET, raised1, "TIMING_OFFSET[1] raised")
-    case.read_top(0, TOP_TIMING_OFFSET, lowered0, "TIMING_OFFSET[0] lowered")
-    case.burst(1, start + 2 * length, 0, case.payload(words))
-    case.burst(0, start + 2 * length, 0, case.payload(words))
-    if case.tick_late + 20 > anchor0:
-        raise ValueError("boundary: channel 0's second frame sent too close to its release")
+    case.burst(1, start + 2 * length, 0, third1)
 
-    # check status once both channels are quiet
+    # send channel 2's second frame after its first frame starts
+    case.wait_tick(anchor2 + 20)
+    case.burst(2, start2 + slow_length, 0, [others.getrandbits(32) for _ in range(words)])
+
+    # Raise channel 2's Oi by three ticks and lower channel 3's by one, then queue the frames that move the
+    # boundaries. A chip period is four ticks at rate code 1, so channel 2's second frame loses the three
+    # ticks after its last data chip starts, and channel 3's first frame gains one tick, in which its idle
+    # chip 128 starts.
+    case.wait_tick(anchor2 + 40)
+    case.top(2, TOP_TIMING_OFFSET, raised2)
+    case.top(3, TOP_TIMING_OFFSET, lowered3)
+    case.read_top(2, TOP_TIMING_OFFSET, raised2, "TIMING_OFFSET[2] raised")
+    case.read_top(3, TOP_TIMING_OFFSET, lowered3, "TIMING_OFFSET[3] lowered")
+    case.burst(2, start2 + 2 * slow_length, 0, [others.getrandbits(32) for _ in range(words)])
+    case.burst(3, start3 + slow_length, 0, [others.getrandbits(32) for _ in range(words)])
+    if case.tick_late + 20 > anchor3:
+        raise ValueError("boundary: channel 3's second frame sent too close to its release")
+
+    # Read channel 1's active set back to back over its moved boundary. Chip 0 of the third frame follows
+    # chip 127 by one tick, so the multiply-accumulates run without a gap for some seven chips, and a read
+    # that comes during one waits for its end and takes the cycle before the next. The seventh read is held
+    # back a few cycles, so that it meets a multiply-accumulate just after its start and waits for nearly
+    # all of it.
+    moved1 = start + 2 * length - lead1 - (raised1 >> 5)
+    case.wait_tick(moved1 + 1)
+    for tap in range(model.TAPS):
+        if tap == 6:
+            case.wait_cycles(6)
+        case.read_chan(1, REG_ACTIVE + tap, coefficient_word(*taps1[tap]), f"ACTIVE[1][{tap}] at the boundary")
+
+    # check channels 0 and 1 once they are quiet
     end = anchor1 + 3 * length
     case.wait_tick(end + 10)
     for channel in range(2):
@@ -1241,6 +1316,15 @@ def case_boundary():
         case.read_top(channel, TOP_LATE_COUNT, 0, f"LATE_COUNT[{channel}]")
         case.read_top(channel, TOP_QUEUE_LEVEL, 0, f"QUEUE_LEVEL[{channel}]")
     case.read(ADDR_IRQ_STATUS, 0, "IRQ_STATUS")
+
+    # check channels 2 and 3 once they are quiet
+    end = anchor2 + 3 * slow_length
+    case.wait_tick(end + 10)
+    for channel in (2, 3):
+        case.read_chan(channel, REG_STATUS, 0, f"STATUS[{channel}]")
+        case.read_top(channel, TOP_LATE_COUNT, 0, f"LATE_COUNT[{channel}]")
+        case.read_top(channel, TOP_QUEUE_LEVEL, 0, f"QUEUE_LEVEL[{channel}]")
+    case.read(ADDR_IRQ_STATUS, 0, "IRQ_STATUS at the end")
     return case, end + 60
 
 

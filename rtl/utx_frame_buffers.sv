@@ -29,6 +29,9 @@ module utx_frame_buffers (
   logic       clearing;
   logic [7:0] clear_address;
   logic [7:0] clear_last;
+  logic       read_select;
+  logic       read_target;
+  logic       fill_reading;
   logic [2:0] spread_select;
 
   logic       pin_enable [2];
@@ -49,7 +52,22 @@ module utx_frame_buffers (
     end
   end
 
+  // Read each chip from the buffer that was on air at its first read
+  // The last chip of a frame that a release shortened is still being read
+  // for a few cycles after the swap, from the buffer that is now filling.
+  assign read_target = spread_address[3:0] == 4'd0 ? !fill_select : read_select;
+  assign fill_reading = spread_read && read_target == fill_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select <= 1'b0;
+    end else if (spread_read && spread_address[3:0] == 4'd0) begin
+      read_select <= !fill_select;
+    end
+  end
+
   // Clear the fill buffer, all of it after reset and memory test
+  // Clearing waits while a chip of the frame before is still read.
   always_ff @(posedge clk) begin
     if (!rst_n || functional_block) begin
       clearing <= 1'b1;
@@ -59,7 +77,7 @@ module utx_frame_buffers (
       clearing <= 1'b1;
       clear_address <= '0;
       clear_last <= 8'((9'd16 << frame_size) - 9'd1);
-    end else if (clearing) begin
+    end else if (clearing && !fill_reading) begin
       clear_address <= clear_address + 8'd1;
       if (clear_address == clear_last) begin
         clearing <= 1'b0;
@@ -72,9 +90,11 @@ module utx_frame_buffers (
   // Register the requests at the macro pins
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
     logic filling;
+    logic reading;
     logic [63:0] bit_mask;
 
-    assign filling = fill_select == 1'(buffer);
+    assign filling = fill_select == 1'(buffer) && !reading;
+    assign reading = spread_read && read_target == 1'(buffer);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -86,9 +106,9 @@ module utx_frame_buffers (
         pin_write[buffer] <= clearing || symbol_write;
         pin_read[buffer] <= 1'b0;
       end else begin
-        pin_enable[buffer] <= spread_read;
+        pin_enable[buffer] <= reading;
         pin_write[buffer] <= 1'b0;
-        pin_read[buffer] <= spread_read;
+        pin_read[buffer] <= reading;
       end
     end
 
@@ -139,7 +159,7 @@ module utx_frame_buffers (
 
   // Follow the spread buffer to its read word
   always_ff @(posedge clk) begin
-    spread_select <= {spread_select[1:0], !fill_select};
+    spread_select <= {spread_select[1:0], read_target};
   end
 
   assign spread_word = spread_select[2] ? buffer_word[1] : buffer_word[0];

@@ -39,17 +39,26 @@ module utx_preeq (
 );
 
   localparam int TAPS = 24;
+  localparam int LINE = TAPS + 1;
   localparam int START_DELAY = 23;
+  localparam int OUTPUT_DELAY = 68;
   localparam int SWAP_TICKS = 2;
   localparam logic signed [15:0] UNITY = 16'sh4000;
 
   // Chip capture
-  logic signed [10:0] hold_i;
-  logic signed [10:0] hold_q;
-  logic               hold_bank;
-  logic               hold_eq;
-  logic [4:0]         hold_tap;
-  logic [4:0]         start_count;
+  // At a moved S-CDMA frame boundary two chips can come one tick apart. The
+  // second one's multiply-accumulate then starts late, right after the first,
+  // and the ones after it catch up by two cycles a chip. Every output still
+  // leaves OUTPUT_DELAY cycles after its chip.
+  logic [OUTPUT_DELAY-2:0] chip_age;
+  logic [6:0]         chip_settings [2];
+  logic               settings_write;
+  logic               settings_read;
+  logic               head_bank;
+  logic               head_eq;
+  logic [4:0]         head_tap;
+  logic               start_waiting;
+  logic               mac_free;
   logic               start;
 
   // Coefficient banks
@@ -85,14 +94,20 @@ module utx_preeq (
   logic [6:1]         stage_first;
   logic [6:1]         stage_last;
   logic [2:1]         stage_main;
+  logic [2:1]         stage_eq;
   logic               acc_done;
 
-  // Chip delay line, entry 0 newest
-  logic signed [10:0] line_i [TAPS];
-  logic signed [10:0] line_q [TAPS];
+  // Chip delay line, written in turn
+  logic signed [10:0] line_i [LINE];
+  logic signed [10:0] line_q [LINE];
   logic [4:0]         flush_count;
-  logic               insert;
-  logic               rotate;
+  logic               line_enable;
+  logic [4:0]         line_write;
+  logic [4:0]         line_oldest;
+  logic [4:0]         run_oldest;
+  logic [4:0]         line_read;
+  logic signed [10:0] line_word_i;
+  logic signed [10:0] line_word_q;
 
   // MAC datapath
   logic [31:0]        read_word;
@@ -118,36 +133,51 @@ module utx_preeq (
   logic signed [31:0] acc_imag;
   logic signed [17:0] scaled_real;
   logic signed [17:0] scaled_imag;
+  logic signed [11:0] result_i;
+  logic signed [11:0] result_q;
 
-  // Capture each chip with the settings that apply to it
+  // Count the cycles since each chip
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_i <= '0;
-      hold_q <= '0;
-      hold_bank <= 1'b0;
-      hold_eq <= 1'b0;
-      hold_tap <= '0;
-    end else if (x_valid) begin
-      hold_i <= x_i;
-      hold_q <= x_q;
-      hold_bank <= active_bank;
-      hold_eq <= eq_enable;
-      hold_tap <= main_tap;
+      chip_age <= '0;
+    end else begin
+      chip_age <= {chip_age[OUTPUT_DELAY-3:0], x_valid};
     end
   end
 
-  // Start the MAC a fixed delay after the chip
+  // Queue the settings that apply to each chip
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_count <= '0;
-    end else if (x_valid) begin
-      start_count <= 5'(START_DELAY);
-    end else if (start_count != '0) begin
-      start_count <= start_count - 5'd1;
+      settings_write <= 1'b0;
+      settings_read <= 1'b0;
+      for (int n = 0; n < 2; n++) begin
+        chip_settings[n] <= '0;
+      end
+    end else begin
+      if (x_valid) begin
+        chip_settings[settings_write] <= {active_bank, eq_enable, main_tap};
+        settings_write <= !settings_write;
+      end
+      if (start) begin
+        settings_read <= !settings_read;
+      end
     end
   end
 
-  assign start = (start_count == 5'd1);
+  assign {head_bank, head_eq, head_tap} = chip_settings[settings_read];
+
+  // Start the MAC a fixed delay after the chip, or once the one before ends
+  // A host request waiting at the end of a MAC takes the next cycle first.
+  assign mac_free = !read_active || (read_step == 5'(TAPS - 1) && !host_pending);
+  assign start = (chip_age[START_DELAY-2] || start_waiting) && mac_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_waiting <= 1'b0;
+    end else begin
+      start_waiting <= (chip_age[START_DELAY-2] || start_waiting) && !mac_free;
+    end
+  end
 
   // Latch the settings of the run
   always_ff @(posedge clk) begin
@@ -156,9 +186,9 @@ module utx_preeq (
       run_eq <= 1'b0;
       run_tap <= '0;
     end else if (start) begin
-      run_bank <= hold_bank;
-      run_eq <= hold_eq;
-      run_tap <= hold_tap;
+      run_bank <= head_bank;
+      run_eq <= head_eq;
+      run_tap <= head_tap;
     end
   end
 
@@ -178,7 +208,7 @@ module utx_preeq (
 
   assign mac_next = start || (read_active && read_step != 5'(TAPS - 1));
   assign step_next = start ? 5'd0 : read_step + 5'd1;
-  assign mac_uses_ram = mac_next && (start ? hold_eq : run_eq);
+  assign mac_uses_ram = mac_next && (start ? head_eq : run_eq);
 
   // Commit the shadow set
   // A commit at a burst start waits two ticks, so that chips of the old grid
@@ -263,7 +293,7 @@ module utx_preeq (
     end else if (mac_uses_ram) begin
       ram_en <= 1'b1;
       ram_wr <= 1'b0;
-      ram_addr <= {(start ? hold_bank : run_bank), 5'(TAPS - 1) - step_next};
+      ram_addr <= {(start ? head_bank : run_bank), 5'(TAPS - 1) - step_next};
     end else if (host_grant) begin
       ram_en <= 1'b1;
       ram_wr <= host_write;
@@ -304,44 +334,76 @@ module utx_preeq (
       stage_first <= '0;
       stage_last <= '0;
       stage_main <= '0;
+      stage_eq <= '0;
       acc_done <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[5:1], read_active};
       stage_first <= {stage_first[5:1], read_active && read_step == 5'd0};
       stage_last <= {stage_last[5:1], read_active && read_step == 5'(TAPS - 1)};
       stage_main <= {stage_main[1], read_active && 5'(TAPS - 1) - read_step == run_tap};
+      stage_eq <= {stage_eq[1], run_eq};
       acc_done <= stage_valid[6] && stage_last[6];
     end
   end
 
-  // Shift the delay line for a new chip, and rotate it once per MAC step
-  // The line is cleared after reset by shifting in the zero hold register,
-  // which saves a reset on each of its entries.
+  // Write each chip over the oldest entry of the line
+  // The line is cleared after reset by writing zero to every entry, which
+  // saves a reset on each of them. It holds one entry more than the taps, so
+  // that a chip can arrive before the MAC of the chip ahead of it has read
+  // the oldest entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flush_count <= 5'(TAPS);
+      flush_count <= 5'(LINE);
     end else if (flush_count != '0) begin
       flush_count <= flush_count - 5'd1;
     end
   end
 
-  assign insert = (stage_valid[1] && stage_first[1]) || flush_count != '0;
-  assign rotate = stage_valid[3];
+  assign line_enable = x_valid || flush_count != '0;
 
   always_ff @(posedge clk) begin
-    if (insert || rotate) begin
-      line_i[0] <= insert ? hold_i : line_i[TAPS - 1];
-      line_q[0] <= insert ? hold_q : line_q[TAPS - 1];
-      for (int t = 1; t < TAPS; t++) begin
-        line_i[t] <= line_i[t - 1];
-        line_q[t] <= line_q[t - 1];
-      end
+    if (!rst_n) begin
+      line_write <= '0;
+    end else if (line_enable) begin
+      line_write <= (line_write == 5'(LINE - 1)) ? '0 : line_write + 5'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_enable) begin
+      line_i[line_write] <= (flush_count != '0) ? 11'sd0 : x_i;
+      line_q[line_write] <= (flush_count != '0) ? 11'sd0 : x_q;
+    end
+  end
+
+  // Read the line from the oldest entry of each MAC on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_oldest <= 5'(LINE - TAPS + 1);
+      run_oldest <= '0;
+    end else if (start) begin
+      line_oldest <= (line_oldest == 5'(LINE - 1)) ? '0 : line_oldest + 5'd1;
+      run_oldest <= line_oldest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[1] && stage_first[1]) begin
+      line_read <= run_oldest;
+    end else if (stage_valid[2]) begin
+      line_read <= (line_read == 5'(LINE - 1)) ? '0 : line_read + 5'd1;
+    end
+  end
+
+  // Register the selected entry, because the read select fans out to every entry
+  always_ff @(posedge clk) begin
+    line_word_i <= line_i[line_read];
+    line_word_q <= line_q[line_read];
   end
 
   // Select the coefficient, forcing the main tap when the equalizer is off
   always_comb begin
-    if (run_eq) begin
+    if (stage_eq[2]) begin
       coef_real = read_word[15:0];
       coef_imag = read_word[31:16];
     end else begin
@@ -360,9 +422,9 @@ module utx_preeq (
     op_coef_real <= chosen_real;
     op_coef_diff <= 17'(chosen_imag) - 17'(chosen_real);
     op_coef_sum <= 17'(chosen_real) + 17'(chosen_imag);
-    op_x_i <= line_i[TAPS - 1];
-    op_x_q <= line_q[TAPS - 1];
-    op_x_sum <= 12'(line_i[TAPS - 1]) + 12'(line_q[TAPS - 1]);
+    op_x_i <= line_word_i;
+    op_x_q <= line_word_q;
+    op_x_sum <= 12'(line_word_i) + 12'(line_word_q);
   end
 
   // Multiply by the upper and lower six bits of each chip operand
@@ -394,9 +456,16 @@ module utx_preeq (
     end
   end
 
-  // Scale and saturate the output
+  // Scale and saturate the result, and hand it on at its fixed time
   assign scaled_real = acc_real[31:14];
   assign scaled_imag = acc_imag[31:14];
+
+  always_ff @(posedge clk) begin
+    if (acc_done) begin
+      result_i <= saturate(scaled_real);
+      result_q <= saturate(scaled_imag);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -404,10 +473,10 @@ module utx_preeq (
       y_i <= '0;
       y_q <= '0;
     end else begin
-      y_valid <= acc_done;
-      if (acc_done) begin
-        y_i <= saturate(scaled_real);
-        y_q <= saturate(scaled_imag);
+      y_valid <= chip_age[OUTPUT_DELAY-2];
+      if (chip_age[OUTPUT_DELAY-2]) begin
+        y_i <= result_i;
+        y_q <= result_q;
       end
     end
   end

@@ -23,7 +23,7 @@ module utx_rrc_interp
   localparam int SEGMENTS = SPAN / 2;
   localparam int DEPTH = SPAN + 1;
   localparam int SUM_WIDTH = RRC_SUM_WIDTH;
-  localparam int PUSH_DELAY = 21;
+  localparam int PUSH_DELAY = 8;
   localparam int LAST_PHASE = utx_pkg::TICK_CYCLES - 1;
 
   typedef logic signed [15:0] segment_t [256];
@@ -96,7 +96,7 @@ module utx_rrc_interp
   assign newer = (newer_count != 2'd0);
 
   // Push each symbol a fixed delay after the pre-equalizer output
-  // The output comes 55 cycles after its chip and enters the line 77 cycles
+  // The output comes 68 cycles after its chip and enters the line 77 cycles
   // after it. Then at most one entry is newer than tap 0 while the taps are
   // read, although two can be between a push and the next step.
   always_ff @(posedge clk) begin

@@ -27,6 +27,10 @@ module utx_spreader (
   localparam logic [3:0] CHIP_WAIT = 4'd9;
   localparam logic [3:0] SYMBOL_WAIT = 4'd11;
 
+  // A chip that starts one tick after the one before waits this many cycles
+  // for the earlier chip's last reads.
+  localparam logic [3:0] HELD_CYCLES = 4'(16 - utx_pkg::TICK_CYCLES);
+
   function automatic logic [133:0] base_sequence();
     logic [133:0] sequence_bits;
     sequence_bits = '0;
@@ -53,9 +57,17 @@ module utx_spreader (
 
   logic        sequencing;
   logic [3:0]  read_count;
+  logic        reading_on;
+  logic        chip_held;
+  logic        chip_begin;
+  logic        chip_late;
+  logic        arrive_reads_on;
   logic        reads_on;
+  logic        held_reads_on;
   logic [3:0]  interval_low;
+  logic [3:0]  held_interval_low;
   logic        last_chip;
+  logic        held_last_chip;
 
   logic [8:0]  fold_first;
   logic [8:0]  fold_second;
@@ -69,6 +81,8 @@ module utx_spreader (
   logic [4:0]  lane_valid;
   logic [4:0]  lane_first;
   logic [4:0]  lane_last;
+  logic [4:0]  lane_late;
+  logic [2:0]  lane_final;
   logic [2:0]  lane_data;
   logic [7:0]  chip_signs;
 
@@ -79,30 +93,53 @@ module utx_spreader (
   logic signed [10:0] sum_i;
   logic signed [10:0] sum_q;
   logic [3:0]         wait_count;
+  logic               sum_done;
 
   // Start sixteen reads for each chip
+  // At a frame boundary moved by an odd number of ticks, a chip period can
+  // start one tick after the one before, while that chip still has reads to
+  // make. The new chip is then held until those reads are done.
+  assign reading_on = sequencing && read_count != 4'd15;
+  assign chip_begin = (chip_go || chip_held) && !reading_on;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sequencing <= 1'b0;
       read_count <= '0;
-    end else if (chip_go) begin
-      sequencing <= 1'b1;
-      read_count <= '0;
-    end else if (sequencing) begin
-      read_count <= read_count + 4'd1;
-      if (read_count == 4'd15) begin
-        sequencing <= 1'b0;
+      chip_held <= 1'b0;
+      chip_late <= 1'b0;
+    end else begin
+      if (chip_begin) begin
+        sequencing <= 1'b1;
+        read_count <= '0;
+        chip_late <= !chip_go;
+      end else if (sequencing) begin
+        read_count <= read_count + 4'd1;
+        if (read_count == 4'd15) begin
+          sequencing <= 1'b0;
+        end
       end
+      chip_held <= (chip_go || chip_held) && reading_on;
     end
   end
 
   // Read only frames that hold a burst, and only inside the frame
+  assign arrive_reads_on = spread_burst && interval_index < (5'd1 << frame_size);
+
   always_ff @(posedge clk) begin
     if (chip_go) begin
-      reads_on <= spread_burst && interval_index < (5'd1 << frame_size);
-      interval_low <= interval_index[3:0];
-      last_chip <= chip_index == 7'd127;
+      held_reads_on <= arrive_reads_on;
+      held_interval_low <= interval_index[3:0];
+      held_last_chip <= chip_index == 7'd127;
       chip_latched <= chip_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chip_begin) begin
+      reads_on <= chip_go ? arrive_reads_on : held_reads_on;
+      interval_low <= chip_go ? interval_index[3:0] : held_interval_low;
+      last_chip <= chip_go ? chip_index == 7'd127 : held_last_chip;
     end
   end
 
@@ -133,6 +170,8 @@ module utx_spreader (
   always_ff @(posedge clk) begin
     lane_first <= {lane_first[3:0], sequencing && read_count == 4'd0};
     lane_last <= {lane_last[3:0], sequencing && read_count == 4'd15};
+    lane_late <= {lane_late[3:0], sequencing && read_count == 4'd15 && chip_late};
+    lane_final <= {lane_final[1:0], sequencing && last_chip};
     lane_data <= {lane_data[1:0], sequencing && reads_on};
   end
 
@@ -152,7 +191,7 @@ module utx_spreader (
     if (lane_first[2]) begin
       chip_signs[0] = 1'b0;
     end
-    if (last_chip) begin
+    if (lane_final[2]) begin
       chip_signs = '0;
     end
   end
@@ -206,20 +245,24 @@ module utx_spreader (
     if (!rst_n) begin
       wait_count <= '0;
       x_valid <= 1'b0;
+      sum_done <= 1'b0;
     end else begin
       if (tdma_valid) begin
         wait_count <= SYMBOL_WAIT;
       end else if (lane_valid[4] && lane_last[4]) begin
-        wait_count <= CHIP_WAIT;
+        wait_count <= lane_late[4] ? CHIP_WAIT - HELD_CYCLES : CHIP_WAIT;
       end else if (wait_count != '0) begin
         wait_count <= wait_count - 4'd1;
       end
       x_valid <= wait_count == 4'd1;
+      sum_done <= tdma_valid || (lane_valid[4] && lane_last[4]);
     end
   end
 
+  // Keep the value from the cycle it is complete, because a held chip
+  // starts its sum before the chip ahead of it is handed on.
   always_ff @(posedge clk) begin
-    if (wait_count == 4'd1) begin
+    if (sum_done) begin
       x_i <= sum_i;
       x_q <= sum_q;
     end

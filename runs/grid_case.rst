@@ -33,4 +33,4 @@ A first draft of ``grid`` ran full 128-chip frames at rate code 0 before boundar
    bench_case FAIL: boundary: 343 DAC mismatches in 7914 samples from global sample 4903, bench FAIL with 9 error lines (62 s)
    bench_case PASS: grid: 0 DAC mismatches in 41212 samples from global sample 7483, bench PASS with 0 error lines
 
-201 of the mismatches fall in ticks 931 to 953 after channel 0's lengthened frame and 142 in ticks 999 to 1015 after channel 1's shortened one, counted in a scratch bench with the print limit lifted. The partition's RTL is not changed, so this stays a listed miss.
+201 of the mismatches fall in ticks 931 to 953 after channel 0's lengthened frame and 142 in ticks 999 to 1015 after channel 1's shortened one, counted in a scratch bench with the print limit lifted. The partition's RTL was not changed then, so this was a listed miss until the fix of design review row Q10 (``boundary_case.rst``), which also added channels 2 and 3 to the case.

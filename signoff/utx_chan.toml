@@ -103,6 +103,11 @@ patch = "signoff/faults/codes_not_hopped.patch"
 fails = "bench:run/test=frames"
 
 [[fault]]
+name = "held_chip_restarted"
+patch = "signoff/faults/held_chip_restarted.patch"
+fails = "bench:run/test=resets+fraction+grid+boundary,seed=5"
+
+[[fault]]
 name = "fraction_not_applied"
 patch = "signoff/faults/fraction_not_applied.patch"
 fails = "bench:run/test=ranging+offset"

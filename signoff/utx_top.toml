@@ -69,7 +69,7 @@ files = [
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=ranging+offset", "+test=late+underrun", "+test=frames", "+test=unfinished+overflow",
             "+test=framing", "+test=commit", "+test=rates", "+test=resets +seed=1", "+test=ports +seed=2", "+test=bist",
-            "+test=resets+fraction+grid +seed=5"]
+            "+test=resets+fraction+grid+boundary +seed=5"]
 
 # scan chains are stitched after placement
 [[inserted]]
