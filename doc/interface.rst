@@ -274,7 +274,7 @@ A channel sends zero when it has no burst. In TDMA the symbol clock starts on ``
 
 In S-CDMA the buffers swap on every ``sync_tick``. The mapper clears the first K x 16 words of the buffer that it fills, then writes each symbol of a burst at position ``first_symbol + j``. A burst that has not finished at the swap, or whose next position is K x 128 or more, ends there. Its remaining words are drained and ``STATUS.frame`` is set. Symbols that were not written are spread as zero.
 
-The clear takes K x 16 cycles from the ``sync_tick``. After it the mapper writes one symbol a core cycle, since a burst's words reach it faster than any modulation uses them. The reference model allows as little as one symbol a tick and counts the clear from the release, and on that bound a burst of n symbols whose words are in its queue is written whole when it is released at least n + 3 + ceil(16 K / 13) ticks before its fill frame ends. A later release can be cut at the swap.
+The clear takes K x 16 cycles from the ``sync_tick``, or K x 16 + 11 where a chip whose period started in the tick before is still read. After it the mapper writes one symbol a core cycle, since a burst's words reach it faster than any modulation uses them. The reference model allows as little as one symbol a tick and counts the clear from the release, and on that bound a burst of n symbols whose words are in its queue is written whole when it is released at least n + 3 + ceil(16 K / 13) ticks before its fill frame ends. A later release can be cut at the swap.
 
 Registers
 ---------
