@@ -160,8 +160,8 @@ The plan was read against the requirements for faults in normal operation, at li
    * - Q5
      - The partition's hold at fast is +0.008 ns, on frame buffer 0's byte-mask input ``A_BM[50]``, which the flow's hold repair did not reach in chan_route_8 for a cause not found. The flow's fast corner reads the SRAM view at -55 C, and which SRAM view sign-off reads at fast was not checked, so the two can disagree on that pin.
      - minor
-     - Not fixed. Release 1.1 was a metal-only change, which left the partition as release 1.0 built it. The partition was rebuilt for the RTL fixes of rows Q7 and Q8 alone (chan_route_9), with the flow settings unchanged, and its hold at fast came out at +0.055 ns. The flow's fast SRAM view is still to be aligned with sign-off's.
-     - Partition sign-off hold at fast, +0.008 ns in release 1.0 and +0.055 ns in chan_route_9 (``runs/chan_route_9.rst``). Open.
+     - Not fixed. Release 1.1 was a metal-only change, which left the partition as release 1.0 built it. The partition was rebuilt for the RTL fixes of rows Q7 and Q8 (chan_route_9) and of row Q10 (chan_route_10), with the flow settings unchanged. Its worst hold at fast is +0.065 ns in chan_route_10, now on frame buffer 1's data input ``A_DIN[2]``. The flow's fast SRAM view is still to be aligned with sign-off's.
+     - Partition sign-off hold at fast, +0.008 ns in release 1.0, +0.055 ns in chan_route_9 and +0.065 ns in chan_route_10 (``runs/chan_route_10.rst``). Open.
    * - Q6
      - The top closes only after six scripted ECO rounds, each mending what the one before left, because the base flow's tree does not route round the queue SRAMs. A derivative outline would need new rounds by hand.
      - minor

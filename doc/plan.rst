@@ -203,7 +203,7 @@ Mutant 12 of the top's draw takes a write with strobes 1110 as complete. The run
 
 The scores below come from ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/strobe_mutants`` and the same for ``signoff/utx_chan.toml`` with ``--out build/signoff/strobe_mutants_chan``. Both draws are sign-off's own, with no ``--seed``. Both hold the same 50 mutants as in the runs mutants_top and mutants_chan, and the partition's verdicts did not change. Between those runs and these, the ``TIMING_OFFSET`` write window in ``utx_scheduler`` became a register, which moved that file's mutants in the top's draw down by three lines and added none.
 
-The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The scores above are release 1.1's, on the RTL before the fixes of rows Q7 and Q8. The partition's release run on the current RTL (chan_route_9) gave the same scores and survivors. On the current RTL, ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants,faults`` (out folder ``utx_top.function2``) passed bench 16 of 16, coverage at 99.6% of lines and 98.8% of branches by the design's bench, and mutants with 26 of 30 (86.7%) and 19 of 20 (95%) by the design's bench alone, with the survivors 6, 9 and 30 over all modules. It was stopped in its faults before the landing. On the RTL with the fix of row Q10, ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 8`` (out folder ``boundary.function``) passed bench 16 of 16, coverage at 99.7% of lines and 99.0% of branches, and mutants with 26 of 30 (86.7%) and 19 of 20 (95%) by the design's bench alone, with the survivors 6, 7 and 30 over all modules.
+The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The scores above are release 1.1's, on the RTL before the fixes of rows Q7 and Q8. The partition's rows are those of its release run on the RTL with the fix of row Q10 (chan_route_10, ``runs/chan_route_10.rst``), by the design's bench alone; the extra bench was not run on that draw. On the current RTL, ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants,faults`` (out folder ``utx_top.function2``) passed bench 16 of 16, coverage at 99.6% of lines and 98.8% of branches by the design's bench, and mutants with 26 of 30 (86.7%) and 19 of 20 (95%) by the design's bench alone, with the survivors 6, 9 and 30 over all modules. It was stopped in its faults before the landing. On the RTL with the fix of row Q10, ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 8`` (out folder ``boundary.function``) passed bench 16 of 16, coverage at 99.7% of lines and 99.0% of branches, and mutants with 26 of 30 (86.7%) and 19 of 20 (95%) by the design's bench alone, with the survivors 6, 7 and 30 over all modules.
 
 .. list-table::
    :header-rows: 1
@@ -223,14 +223,14 @@ The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make be
      - 20 of 20
      - 19 of 20 (95%)
      - 70%
-   * - Partition
+   * - Partition (chan_route_10)
      - 30 over all modules
-     - 28 of 30 (93.3%)
-     - 28 of 30 (93.3%)
+     - not run
+     - 27 of 30 (90%)
      - 85%
-   * - Partition
+   * - Partition (chan_route_10)
      - 20 in control logic
-     - 18 of 20 (90%)
+     - not run
      - 18 of 20 (90%)
      - 70%
 
@@ -239,7 +239,7 @@ At the top, only the bench with stuck SRAMs catches two mutants, both in its run
 - 19, ``utx_chan_bist.sv:95``: ``mb_enable`` stuck at 0 in ``u_chan0``'s clear of ``mb_fail``, so that channel never keeps a failure. ``BIST_STATUS`` then lacks ``u_chan0``'s bits: 0x04020003 instead of 0x04420003. ``bist_fail`` still rises, because the other stuck SRAMs fail, so the ``BIST_STATUS`` compare is what catches it.
 - 101, ``utx_chan_bist.sv:51``: ``mb_write || mb_read`` inverted in ``bist_access`` of ``u_chan2``'s frame buffer 0, so that buffer gets no BIST access and none of its reads is compared. ``BIST_STATUS`` then lacks bit 26: 0x00420003 instead of 0x04420003.
 
-An extra bench does not count at a release. The design's bench alone catches 26 of 30 of the top's draw over all modules, which is just enough for the release bar of 85%, because ``test=ports,seed=2`` now catches mutant 12. In the partition, mutant 90 is caught by ``test=late+underrun`` and mutant 107 by ``test=unfinished+overflow``, and the extra bench catches nothing that the design's bench misses.
+An extra bench does not count at a release. The design's bench alone catches 26 of 30 of the top's draw over all modules, which is just enough for the release bar of 85%, because ``test=ports,seed=2`` now catches mutant 12. In release 1.1's draw of the partition, mutant 90 was caught by ``test=late+underrun`` and mutant 107 by ``test=unfinished+overflow``, and the extra bench caught nothing that the design's bench missed.
 
 Survivors at the top:
 
@@ -248,11 +248,12 @@ Survivors at the top:
 - 9, ``utx_spreader.sv:101``, ``u_chan3`` (earlier draws): ``chip_latched[6]`` is cleared in cycles without ``chip_go``, where it should hold. Reading the RTL shows that this changes no output. ``chip_latched`` is read only by ``fold_second``, which runs every cycle. Its result reaches the chips only as ``code_start``, taken when ``lane_first[2]`` is high, four cycles after ``chip_go``. That value was computed from ``chip_latched`` in the cycle right after ``chip_go``, before the held value matters. The prover did not decide it in its minute.
 - 30, ``utx_preeq.sv:258`` (``utx_preeq.sv:286`` in the draw on the RTL with the fix of row Q10), ``u_chan0``: ``ram_en`` is 1 in every cycle out of reset, so the coefficient RAM reads ``ram_addr`` again in idle cycles. ``ram_wr`` stays 0 there, so these are reads of the last address. Nothing uses ``read_word`` in those cycles: each MAC step and each host read takes the word of its own read, at a fixed delay. ``signoff`` sets such reads aside ("reads that no output uses") when its analysis finishes, and here it did not.
 
-Survivors in the partition:
+Survivors in the partition (chan_route_10's draw):
 
-- 16, ``utx_preeq.sv:257``: ``ram_en`` stuck at 1, the same as 30 at the top.
-- 20, ``utx_preeq.sv:208``: ``swap_armed && tb_tick`` stuck at 1 in ``swap_count``, so the count falls by one every cycle instead of every tick. ``swap_now`` still needs ``swap_armed``, ``tb_tick`` and a count of 1. The interface gives ``tb_tick`` every 13 cycles and ``burst_start`` only on a tick (``tb_tick`` and ``sync_tick`` arrive together). The count, armed at 2, is therefore 2 at the first tick and 1 at the second, as without the mutant. The proof does not know that port timing.
-- 100, ``utx_preeq.sv:233``: ``host_quick_read`` is set on a shadow write that is refused because a commit is pending, so that write's answer carries zero data instead of the last read word. The top takes ``cfg_rdata`` into ``config_read_data`` on every answer. It returns that value on AXI4-Lite only at the end of a read that it forwarded to the channel, so the value is always that read's own answer. No output of the chip shows the difference, and the interface defines no data for a write's answer.
+- 16, ``utx_preeq.sv:287``: ``ram_en`` stuck at 1, the same as 30 at the top.
+- 20, ``utx_preeq.sv:238``: ``swap_armed && tb_tick`` stuck at 1 in ``swap_count``, so the count falls by one every cycle instead of every tick. ``swap_now`` still needs ``swap_armed``, ``tb_tick`` and a count of 1. The interface gives ``tb_tick`` every 13 cycles and ``burst_start`` only on a tick (``tb_tick`` and ``sync_tick`` arrive together). The count, armed at 2, is therefore 2 at the first tick and 1 at the second, as without the mutant. The proof does not know that port timing.
+- 27, ``chip_settings`` of ``utx_preeq``: bit 0 of a constant inverted in the memory's reset writes, so that one of the two entries of the settings queue is not cleared at reset (in the mutated netlist the clear of entry 1 takes an address that can be 0). Reading the RTL shows that this changes no output. An entry is read only as ``head_*`` at ``start``, and ``start`` comes only 22 cycles after an ``x_valid`` or later (``chip_age``, cleared at reset), which wrote the entry that ``settings_read`` then names: both pointers are cleared at reset and step once for each chip, ``x_valid`` first. The value that reset writes is therefore never read.
+- 99, ``utx_preeq.sv:263``: ``host_quick_read`` is set on a shadow write that is refused because a commit is pending, so that write's answer carries zero data instead of the last read word. The top takes ``cfg_rdata`` into ``config_read_data`` on every answer. It returns that value on AXI4-Lite only at the end of a read that it forwarded to the channel, so the value is always that read's own answer. No output of the chip shows the difference, and the interface defines no data for a write's answer.
 - 106, ``utx_rrc_interp.sv:82``: the inverted condition loads ``rate`` in every cycle except the anchor's tick, so the shaping interpolator follows the configured rate code, delayed by the anchor pipeline, instead of taking it at the anchor. This differs only between a change of ``CH_CFG``'s rate code and the next anchor. ``CH_CFG`` may change only while the channel is idle, so only the tail of the previous burst that is still in the filter could step at the new rate. Since the mutant survives, no case changes the rate code while such a tail remains.
 
 Signal processing

@@ -286,5 +286,15 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 0 (router)
      - 22,073 (placed)
      - 448,676
+   * - chan_route_10
+     - utx_chan
+     - ``make views THREADS=12`` on f7dadc3's RTL (row Q10) in a build folder that started empty; Metal2 density 34.68% (M2.j) failed the first release run, fill steps redone with b44338f's fill; ``signoff run --release`` SIGNOFF PASS, 31 checks (chan_route_10.rst)
+     - +0.347
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 33,690
+     - 553,583
 
 Testbench runs that decided something are recorded beside the flow runs: ``offset_case.rst`` (the ``TIMING_OFFSET`` case on release 1.0 and on the fix of 59e12ad), ``fraction_reset_case.rst`` (the ``fraction`` case and the ``rst_n`` clear of ``dac_data`` on release 1.1's RTL and on the fixes) ``grid_case.rst`` (the S-CDMA frame offset cases ``grid`` and ``boundary``) and ``boundary_case.rst`` (the case ``boundary`` on the RTL before and after the fix of row Q10).

@@ -8,47 +8,49 @@ Release 1.1 is commit 0193396. It is release 1.0 with one functional fix, made i
 
 ## Current state
 
-This commit is not a release. `rtl/` is release 1.0's RTL with four changes, and both levels were laid out anew from it:
+This commit is not a release. `rtl/` is release 1.0's RTL with five changes, and the partition was laid out anew from it:
 
 - the `TIMING_OFFSET` write window of release 1.1 (row Q1), which release 1.1 made in metal only;
 - an S-CDMA frame with no burst keeps the fraction of the frame before it, so the last chips of a grant leave the shaping interpolator at their own burst's phase (row Q7, bench case `fraction`);
 - `dac_data` takes the FIFO read side's reset, so it goes to zero as soon as either reset asserts, and `dac_rst_n` reaches the FIFO's write side through a two-flop synchronizer on `clk` (`utx_sync2`), so that the FIFO flags that `IRQ_STATUS` samples are cleared on a clock edge (row Q8);
-- every S-CDMA frame is placed, grid and fraction, with the whole `TIMING_OFFSET` value of the channel's last S-CDMA release, and an S-CDMA burst is released only inside its fill frame on the grid in use (row Q9, bench case `grid`).
+- every S-CDMA frame is placed, grid and fraction, with the whole `TIMING_OFFSET` value of the channel's last S-CDMA release, and an S-CDMA burst is released only inside its fill frame on the grid in use (row Q9, bench case `grid`);
+- a chip whose period starts in the tick before a moved S-CDMA frame start is sent whole: the spreader holds it until the chip before it has read its buffer, and the pre-equalizer writes chips into a 25-entry line and runs its multiply-accumulates back to back until a late chip has caught up (row Q10, bench case `boundary`).
 
-The bench checks for Q7, Q8 and Q9 each failed on the RTL before its fix and pass after it (`runs/fraction_reset_case.rst`, `runs/grid_case.rst`).
+The bench checks for Q7, Q8, Q9 and Q10 each failed on the RTL before its fix and pass after it (`runs/fraction_reset_case.rst`, `runs/grid_case.rst`, `runs/boundary_case.rst`).
 
-The partition's layout is chan_route_9, built by `make views THREADS=12` in a build folder that started empty. Q9 changed only the top's scheduler, so the partition's layout did not change, but its bench runs the top's RTL, model and cases. `signoff run signoff/utx_chan.toml --release` ran again at commit ece7010 and gave SIGNOFF PASS with 31 checks, among them bench 15 of 15, mutants, faults 8 of 8, drc, lvs and record. Setup is +0.230 ns at slow, hold +0.055 ns at fast, and power 43.28 mW (`runs/chan_route_9.rst`, `runs/signoff.csv`).
+The partition's layout is chan_route_10 (`runs/chan_route_10.rst`), built by `make views THREADS=12` in a build folder that started empty, with the Metal2 fill of commit b44338f (its first fill held 34.68% of Metal2, under the 35% minimum, and the fill, report and GDS steps ran again). `signoff run signoff/utx_chan.toml --release` gave SIGNOFF PASS with 31 checks at commit b44338f, among them bench 15 of 15 (the case `boundary` included), mutants, faults 9 of 9, drc, lvs and record. Setup is +0.347 ns at slow, hold +0.065 ns at fast, and power 39.05 mW (`runs/signoff.csv`). After routing the partition holds 55.3% of its core less the SRAMs and their halos, over the 52% of the specification (below).
 
-The top's layout is top_route_12 (`runs/top_route_12.rst`), built by `make -o views -o chan top THREADS=12` from synthesis on in a top build folder that started empty, on chan_route_9's views (which `views` would have left unchanged), with three ECO rounds. Round 3, the clock step, is now part of `make top` and gives the final layout. Sign-off's recording run passed its eight checks and wrote the top's figures into `runs/signoff.csv`: setup +0.128 ns at slow, hold +0.035 ns at fast, 200.10 mW with the partitions. The first release run failed `crossings` on one stale name in the crossing list, and `signoff run signoff/utx_top.toml --release` at commit 4555f2b then gave SIGNOFF PASS with 32 checks, among them bench 16 of 16, mutants, faults 13 of 13, drc, lvs, levels and record (`runs/top_route_12.rst`, `runs/top_route_12_signoff.txt`). Both levels are therefore signed off by sign-off on this RTL. The design as a whole is not, because the project's own check `bench_case` fails (below).
+The top has not yet been laid out on this RTL at this commit. Its last finished layout is top_route_12 (`runs/top_route_12.rst`), signed off by `signoff run signoff/utx_top.toml --release` at commit 4555f2b on chan_route_9's views, that is on the RTL before the fix of row Q10, so that layout and its hand-off views lose the chip at a moved S-CDMA frame boundary. A top flow on chan_route_10's views (`make -o views -o chan top THREADS=12`) is running, and `signoff/pending` lists the top's sign-off as not run.
 
-The project's own checks on round 3 (`bash scripts/checks/run_all.sh`): 9 of 10 passed: xprop, the memory BIST on the synthesised and the final netlists, scan shift (11 of 11 top chains, 2 of 2 in the partition), flat timing (setup +0.111 ns, hold +0.042 ns), clock tree (0 pins over 150 ps at the typical corner, insertion 4.275 ns, skew 0.604 ns), spares, decap and the IR split (0.481% in all, run alone on the passing release run's report, because the full run had found that folder emptied by the release run in progress). `bench_case` fails on the case `boundary` (below). `make bench-extra` passed (`runs/top_route_12_checks.txt`). `make handoff` passed on these layouts at commit 551b80c and wrote 78 files.
+The project's own checks have not run on this RTL's layouts. On top_route_12 they passed 8 of 10 (`runs/top_route_12_checks.txt`), with `bench_case` failing on the case `boundary` there, which the RTL of this commit passes in both levels' sign-off bench.
 
-CI's command (`.ci/run`) ran at commit 30cc537 in a fresh clone with an empty `HOME` and passed in 1372 s, while layout and sign-off runs shared the machine. It ran again at commit 551b80c, with the grid and boundary cases, in a fresh clone with an empty `HOME`, and passed in 806 s.
+CI's command (`.ci/run`) passed in a fresh clone with an empty `HOME` at commit f7dadc3, with the case `boundary`, in 957 s. It has not run on the commits after it, which change the partition's fill, documents and run records only.
 
-Release 1.1's ECO is kept in `eco/offset/` and is used by neither the build nor CI: the RTL patch and `apply.sh`, the metal-only stage `eco_offset.tcl`, the ECO's design and sign-off configuration (`utx_top-offset.json`, `utx_top-offset.toml`) and `check_base.py`. They run at commit 4cdcd46, where they sit in `eco/`, `flow/utx_top/`, `designs/`, `signoff/` and `scripts/`. ECO rounds 4 to 6 (`make top-eco4` to `top-eco6-fix`) mended what the first three rounds left on top_route_9's layout; they are kept as targets of their own and are not part of `make top`.
+Release 1.1's ECO is kept in `eco/offset/` and is used by neither the build nor CI: the RTL patch and `apply.sh`, the metal-only stage `eco_offset.tcl`, the ECO's design and sign-off configuration (`utx_top-offset.json`, `utx_top-offset.toml`) and `check_base.py`. They run at commit 4cdcd46, where they sit in `eco/`, `flow/utx_top/`, `designs/`, `signoff/` and `scripts/`. ECO rounds 4 to 6 (`make top-eco4` to `top-eco6-fix`) mended what the first three rounds left on top_route_9's layout. They are targets of their own, not part of `make top` or CI, and they run at commit ea9a85b (release 1.0), whose `make top` runs all six rounds.
 
 Still open:
 
 - `make release` has not run in a fresh clone on these commits. Both levels were built from empty build folders, in separate runs.
-- A release that moves an S-CDMA frame boundary by an odd number of ticks at rate code 0 loses one chip at that boundary in the partition: the last data chip of a shortened frame, or an idle chip of a lengthened one, which the reference model keeps. The case `boundary` shows it (343 DAC mismatches, `scripts/checks/bench_case.py`), and it stays a miss in `signoff/pending` (key `boundary`), because the partition's RTL was not changed.
+- The partition is over its utilization target: 55.3% after routing (48.1% as placed) against 52%. The pre-equalizer's 25-entry chip line (550 scan flops and its 25-to-1 read) and its hold buffers added about 26,000 um2 of cells, and the outline, 3,657 um2 under the die limit, cannot grow. The layout routed with no violation and passed sign-off.
 - No run shows that `dac_rst_n` now clears the FIFO's write side on a clock edge (row Q8). A zero-delay simulation cannot tell the two forms apart.
 - A frame whose burst has another fraction than the frame before it re-phases the last chips of that frame, and so do back-to-back TDMA bursts with different fractions (`doc/interface.rst`, section Timebase and release). The model does the same, so no case fails on it.
-- The review's items P5 (thin hold margins), Q5 (partition hold at fast on a frame buffer's byte-mask input) and Q6 (ECO rounds, partly fixed) stay open (`doc/design_review.rst`).
+- The review's items P5 (thin hold margins), Q5 (partition hold at fast on a frame buffer's SRAM inputs) and Q6 (ECO rounds, partly fixed) stay open (`doc/design_review.rst`).
 - The partition's timing views are written with the SDC read in the same session as the model, which makes their clock-to-output arcs at slow 0.023 to 0.092 ns larger than a separate session gives (`runs/handoff_axil_arcs.rst`).
-- Mutant 6 of the top's draw (`utx_cic5.sv:138`) cannot be reached by any input, and mutants 9, 30 and those listed in `doc/plan.rst` (section Mutants) survive for the reasons given there.
+- The partition's power in the workload fell from 43.28 mW (chan_route_9) to 39.05 mW with more cells; the cause was not looked for.
+- Mutant 6 of the top's draw (`utx_cic5.sv:138`) cannot be reached by any input, and the survivors listed in `doc/plan.rst` (section Mutants) survive for the reasons given there.
 
 The table gives release 1.1's figures unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 7.512 ns at slow, 1.08 V, 125 C, 5% OCV, 225 ps uncertainty | setup +0.381 ns (slow), hold +0.008 ns (fast), every mode and corner | release 1.1 sign-off (layout equal to release 1.0's) |
+| Core clock, partition | 7.512 ns at slow, 1.08 V, 125 C, 5% OCV, 225 ps uncertainty | setup +0.347 ns (slow), hold +0.065 ns (fast), every mode and corner | chan_route_10 release sign-off |
 | Core clock, top | as above | setup +0.244 ns (slow), hold +0.020 ns (fast, shift mode), every mode and corner | release 1.1 sign-off |
 | Throughput | one chip every 26 cycles, 10 samples every 13 cycles | 26.0 and 13.0 (worst channel, sustained run) | testbench `+test=workload` |
 | Testbench | self-checking, bit-exact against the reference model | 16 of 16 bench items pass at the top and 15 of 15 in the partition; coverage 99.6% lines and 98.9% branches at the top, 99.7% and 99.3% in the partition; mutants 26 of 30 and 19 of 20 at the top by the design's bench alone (27 of 30 and 20 of 20 with the extra bench), 28 of 30 and 18 of 20 in the partition | release 1.1 sign-off; mutant_cases.rst |
 | Planted faults | every hazard of the design review caught | 13 of 13 at the top, 8 of 8 in the partition | release 1.1 sign-off |
-| Partition utilization | 52% | 52.7% of the core less SRAMs and hard halos, fill and decap aside (`scripts/check_floorplan.py --utilization`) | chan_route_8 |
+| Partition utilization | 52% | miss: 55.3% of the core less SRAMs and hard halos after routing, fill and decap aside, 48.1% as placed (`scripts/check_floorplan.py`) | chan_route_10 |
 | Die | at most 1,280,000 um2 (partition) and 7,320,000 um2 (top), 1.5:1 and 2:1 | partition 922.56 x 1383.48 um (1,276,343 um2), top 3820.32 x 1910.16 um (7,297,422 um2); both goals pass in sign-off | release 1.1 sign-off |
-| Partition clock | tree within 1.8 ns | latency 1.46 ns, skew 0.34 ns, clock slew 52 ps | release 1.0 sign-off |
+| Partition clock | tree within 1.8 ns | latency 1.16 to 1.60 ns at slow, clock slew 56 ps at typical, port skew 0.126 ns at slow | chan_route_10 views and release sign-off |
 | Flat clock tree | insertion at most 5.1 ns, skew at most 0.7 ns, clock-tree pins at most 150 ps at typical | insertion 4.298 ns, skew 0.510 ns over 18,001 clock pins (slow); no pin over 150 ps at typical (worst 138 ps; worst 173 ps at slow, reported) | `scripts/checks/clock_tree.py` on release 1.1 |
 | Flat timing | setup and hold flat across both levels | setup +0.244 ns, hold +0.012 ns over func, shift and bist at slow and fast | `scripts/checks/flat_timing.py` on release 1.1 |
 | Static IR drop | 0.6% in the partition, 1.0% at the top, 1.6% in all | partition 0.159%; top 0.265% (VDD) and 0.247% (VSS); 0.423% together (`scripts/checks/ir_split.py`) | release 1.1 sign-off |
