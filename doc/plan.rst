@@ -201,9 +201,9 @@ Sign-off allows the design's bench twelve runs, and all twelve are in use. The b
 
 Mutant 12 of the top's draw takes a write with strobes 1110 as complete. The run ``ports`` now follows its twelve writes with random partial strobes with a write of each pattern that has exactly one strobe low (1110, 1101, 1011 and 0111). For each n from 0 to 3, the bench writes 0xA5C33C5A with all strobes to ``TIMING_OFFSET`` and ``CARRIER`` of channel n, then its complement with only strobe n low, and the register must still read 0xA5C33C5A. These writes draw no random numbers, so the rest of the run draws the same values as before.
 
-The scores below come from ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/strobe_mutants`` and the same for ``signoff/utx_chan.toml`` with ``--out build/signoff/strobe_mutants_chan``. Both draws are sign-off's own, with no ``--seed``. Both hold the same 50 mutants as in the runs mutants_top and mutants_chan, and the partition's verdicts did not change. Between those runs and these, the ``TIMING_OFFSET`` write window in ``utx_scheduler`` became a register, which moved that file's mutants in the top's draw down by three lines and added none.
+Release 1.1's scores came from ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/strobe_mutants`` and the same for ``signoff/utx_chan.toml`` with ``--out build/signoff/strobe_mutants_chan``. Both draws are sign-off's own, with no ``--seed``. Both hold the same 50 mutants as in the runs mutants_top and mutants_chan, and the partition's verdicts did not change. Between those runs and these, the ``TIMING_OFFSET`` write window in ``utx_scheduler`` became a register, which moved that file's mutants in the top's draw down by three lines and added none.
 
-The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The scores above are release 1.1's, on the RTL before the fixes of rows Q7 and Q8. The partition's rows are those of its release run on the RTL with the fix of row Q10 (chan_route_10, ``runs/chan_route_10.rst``), by the design's bench alone; the extra bench was not run on that draw. On the current RTL, ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants,faults`` (out folder ``utx_top.function2``) passed bench 16 of 16, coverage at 99.6% of lines and 98.8% of branches by the design's bench, and mutants with 26 of 30 (86.7%) and 19 of 20 (95%) by the design's bench alone, with the survivors 6, 9 and 30 over all modules. It was stopped in its faults before the landing. On the RTL with the fix of row Q10, ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 8`` (out folder ``boundary.function``) passed bench 16 of 16, coverage at 99.7% of lines and 99.0% of branches, and mutants with 26 of 30 (86.7%) and 19 of 20 (95%) by the design's bench alone, with the survivors 6, 7 and 30 over all modules.
+The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The rows below are those of the release runs on the RTL with the fix of row Q10 (top_route_13 and chan_route_10, ``runs/top_route_13.rst`` and ``runs/chan_route_10.rst``), by the design's bench alone; the extra bench was not run on these draws. At the top the survivors are 6, 7, 19 and 30 over all modules and 101 in control logic, and in the partition 16, 20, 27 and 99 over all modules and 106 in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -213,14 +213,14 @@ The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make be
      - All benches
      - Design's bench alone
      - Bar
-   * - Top
+   * - Top (top_route_13)
      - 30 over all modules
-     - 27 of 30 (90%)
+     - not run (27 of 30 on release 1.1's RTL)
      - 26 of 30 (86.7%)
      - 85%
-   * - Top
+   * - Top (top_route_13)
      - 20 in control logic
-     - 20 of 20
+     - not run (20 of 20 on release 1.1's RTL)
      - 19 of 20 (95%)
      - 70%
    * - Partition (chan_route_10)
@@ -244,9 +244,9 @@ An extra bench does not count at a release. The design's bench alone catches 26 
 Survivors at the top:
 
 - 6, ``utx_cic5.sv:138``, ``u_chan3``: bit 9 of the constant in ``value < -20'sd8192`` inverted, which moves the lower clipping bound of ``v_i`` to -7680. No input reaches it. The pre-equalizer output is clipped to 12 bits, and the largest sum of ``|h|`` over the taps of one phase of the shaping table is 14048, so the shaping interpolator's output stays within +-3512. Each output phase of the fixed interpolator weights two or three inputs with non-negative coefficients that sum to 25 and then divides by 32, so ``v`` stays within +-2744. Both the bound at -8192 and the mutated one at -7680 lie far outside that range. A copy of the RTL with the mutant passes the twelve runs and both new cases.
-- 7, ``utx_spreader.sv:129``, ``u_chan0`` (draw on the RTL with the fix of row Q10): ``held_last_chip`` stuck at 0. A chip is held only when its ``chip_go`` comes one tick after the one before, while that chip still reads. The timing unit gives ``chip_go`` once a chip period, at least two ticks apart, except at an anchor, which restarts the period and sets ``chip_index`` to 0. A held chip is therefore always chip 0 of a frame, and ``held_last_chip`` is 0 with or without the mutant.
+- 7, ``utx_spreader.sv:129``, ``u_chan0``: ``held_last_chip`` stuck at 0. A chip is held only when its ``chip_go`` comes one tick after the one before, while that chip still reads. The timing unit gives ``chip_go`` once a chip period, at least two ticks apart, except at an anchor, which restarts the period and sets ``chip_index`` to 0. A held chip is therefore always chip 0 of a frame, and ``held_last_chip`` is 0 with or without the mutant.
 - 9, ``utx_spreader.sv:101``, ``u_chan3`` (earlier draws): ``chip_latched[6]`` is cleared in cycles without ``chip_go``, where it should hold. Reading the RTL shows that this changes no output. ``chip_latched`` is read only by ``fold_second``, which runs every cycle. Its result reaches the chips only as ``code_start``, taken when ``lane_first[2]`` is high, four cycles after ``chip_go``. That value was computed from ``chip_latched`` in the cycle right after ``chip_go``, before the held value matters. The prover did not decide it in its minute.
-- 30, ``utx_preeq.sv:258`` (``utx_preeq.sv:286`` in the draw on the RTL with the fix of row Q10), ``u_chan0``: ``ram_en`` is 1 in every cycle out of reset, so the coefficient RAM reads ``ram_addr`` again in idle cycles. ``ram_wr`` stays 0 there, so these are reads of the last address. Nothing uses ``read_word`` in those cycles: each MAC step and each host read takes the word of its own read, at a fixed delay. ``signoff`` sets such reads aside ("reads that no output uses") when its analysis finishes, and here it did not.
+- 30, ``utx_preeq.sv:288`` (``utx_preeq.sv:258`` on release 1.1's RTL), ``u_chan0``: ``ram_en`` is 1 in every cycle out of reset, so the coefficient RAM reads ``ram_addr`` again in idle cycles. ``ram_wr`` stays 0 there, so these are reads of the last address. Nothing uses ``read_word`` in those cycles: each MAC step and each host read takes the word of its own read, at a fixed delay. ``signoff`` sets such reads aside ("reads that no output uses") when its analysis finishes, and here it did not.
 
 Survivors in the partition (chan_route_10's draw):
 

@@ -296,5 +296,15 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 0
      - 33,690
      - 553,583
+   * - top_route_13
+     - utx_top
+     - ``make -o views -o chan top THREADS=12`` on f7dadc3's RTL (row Q10) and chan_route_10's views, from synthesis in an empty top build folder: base routed with 0 violations, three ECO rounds; ``signoff run --release`` SIGNOFF PASS, 32 checks; own check ``spares`` fails (top_route_13.rst)
+     - +0.218
+     - 0
+     - +0.026 (shift)
+     - 0
+     - 0
+     - 12,643 (synthesised)
+     - 443,757
 
 Testbench runs that decided something are recorded beside the flow runs: ``offset_case.rst`` (the ``TIMING_OFFSET`` case on release 1.0 and on the fix of 59e12ad), ``fraction_reset_case.rst`` (the ``fraction`` case and the ``rst_n`` clear of ``dac_data`` on release 1.1's RTL and on the fixes) ``grid_case.rst`` (the S-CDMA frame offset cases ``grid`` and ``boundary``) and ``boundary_case.rst`` (the case ``boundary`` on the RTL before and after the fix of row Q10).

@@ -8,7 +8,7 @@ Release 1.1 is commit 0193396. It is release 1.0 with one functional fix, made i
 
 ## Current state
 
-This commit is not a release. `rtl/` is release 1.0's RTL with five changes, and the partition was laid out anew from it:
+This commit is not a release. `rtl/` is release 1.0's RTL with five changes, and both levels were laid out anew from it:
 
 - the `TIMING_OFFSET` write window of release 1.1 (row Q1), which release 1.1 made in metal only;
 - an S-CDMA frame with no burst keeps the fraction of the frame before it, so the last chips of a grant leave the shaping interpolator at their own burst's phase (row Q7, bench case `fraction`);
@@ -20,9 +20,9 @@ The bench checks for Q7, Q8, Q9 and Q10 each failed on the RTL before its fix an
 
 The partition's layout is chan_route_10 (`runs/chan_route_10.rst`), built by `make views THREADS=12` in a build folder that started empty, with the Metal2 fill of commit b44338f (its first fill held 34.68% of Metal2, under the 35% minimum, and the fill, report and GDS steps ran again). `signoff run signoff/utx_chan.toml --release` gave SIGNOFF PASS with 31 checks at commit b44338f, among them bench 15 of 15 (the case `boundary` included), mutants, faults 9 of 9, drc, lvs and record. Setup is +0.347 ns at slow, hold +0.065 ns at fast, and power 39.05 mW (`runs/signoff.csv`). After routing the partition holds 55.3% of its core less the SRAMs and their halos, over the 52% of the specification (below).
 
-The top has not yet been laid out on this RTL at this commit. Its last finished layout is top_route_12 (`runs/top_route_12.rst`), signed off by `signoff run signoff/utx_top.toml --release` at commit 4555f2b on chan_route_9's views, that is on the RTL before the fix of row Q10, so that layout and its hand-off views lose the chip at a moved S-CDMA frame boundary. A top flow on chan_route_10's views (`make -o views -o chan top THREADS=12`) is running, and `signoff/pending` lists the top's sign-off as not run.
+The top's layout is top_route_13 (`runs/top_route_13.rst`), built by `make -o views -o chan top THREADS=12` in a top build folder that started empty, on chan_route_10's views, with the three ECO rounds of `make top`; round 3, the clock step, gives the final layout. Sign-off's recording run passed its eight checks and wrote the top's figures into `runs/signoff.csv`: setup +0.218 ns at slow, hold +0.026 ns at fast, 182.39 mW with the partitions. `signoff run signoff/utx_top.toml --release` at commit 5731d80 gave SIGNOFF PASS with 32 checks, among them bench 16 of 16 (the case `boundary` included), mutants, faults 13 of 13, drc, lvs, levels (on chan_route_10's release run) and record (`runs/top_route_13_signoff.txt`). Both levels are therefore signed off by sign-off on this RTL. The design as a whole is not, because the project's own check `spares` fails (below, and in `signoff/pending`). The hand-off views (`make handoff`) have not been built from these layouts.
 
-The project's own checks have not run on this RTL's layouts. On top_route_12 they passed 8 of 10 (`runs/top_route_12_checks.txt`), with `bench_case` failing on the case `boundary` there, which the RTL of this commit passes in both levels' sign-off bench.
+The project's own checks on these layouts (`make bench-extra`, then `bash scripts/checks/run_all.sh` with the top's recording run as its extracted layout) passed 9 of 10 (`runs/top_route_13_checks.txt`): xprop, the memory BIST on the synthesised and the final netlists, scan shift (11 of 11 top chains with 18,072 flops, 2 of 2 in the partition with 3,628), flat timing (setup +0.218 ns, hold +0.034 ns), clock tree (insertion 4.019 ns, skew 0.680 ns, no pin over 150 ps at the typical corner), decap, and `bench_case` with the case `boundary` (0 mismatches in 16,891 samples). `spares` fails: two spare groups at the top's south edge (near x = 1410 to 1438 um) lack cells, which leaves 125 top cells out of reach. The IR split, run alone on the release run's report, passed: 0.409% in all at peak power. `make bench-extra` passed.
 
 CI's command (`.ci/run`) passed in a fresh clone with an empty `HOME` at commit f7dadc3, with the case `boundary`, in 957 s. It has not run on the commits after it, which change the partition's fill, documents and run records only.
 
@@ -37,28 +37,29 @@ Still open:
 - The review's items P5 (thin hold margins), Q5 (partition hold at fast on a frame buffer's SRAM inputs) and Q6 (ECO rounds, partly fixed) stay open (`doc/design_review.rst`).
 - The partition's timing views are written with the SDC read in the same session as the model, which makes their clock-to-output arcs at slow 0.023 to 0.092 ns larger than a separate session gives (`runs/handoff_axil_arcs.rst`).
 - The partition's power in the workload fell from 43.28 mW (chan_route_9) to 39.05 mW with more cells; the cause was not looked for.
+- Spare cells: two of the top's 61 spare groups are incomplete in top_route_13, so 125 top cells have no complete group within 150 um (`scripts/checks/spares.py`, listed in `signoff/pending`). Which step took the spare cells was not looked for. top_route_12 had every top cell within reach.
 - Mutant 6 of the top's draw (`utx_cic5.sv:138`) cannot be reached by any input, and the survivors listed in `doc/plan.rst` (section Mutants) survive for the reasons given there.
 
-The table gives release 1.1's figures unless a row names another run.
+The table gives the figures of the layouts chan_route_10 and top_route_13, which this commit builds.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 7.512 ns at slow, 1.08 V, 125 C, 5% OCV, 225 ps uncertainty | setup +0.347 ns (slow), hold +0.065 ns (fast), every mode and corner | chan_route_10 release sign-off |
-| Core clock, top | as above | setup +0.244 ns (slow), hold +0.020 ns (fast, shift mode), every mode and corner | release 1.1 sign-off |
-| Throughput | one chip every 26 cycles, 10 samples every 13 cycles | 26.0 and 13.0 (worst channel, sustained run) | testbench `+test=workload` |
-| Testbench | self-checking, bit-exact against the reference model | 16 of 16 bench items pass at the top and 15 of 15 in the partition; coverage 99.6% lines and 98.9% branches at the top, 99.7% and 99.3% in the partition; mutants 26 of 30 and 19 of 20 at the top by the design's bench alone (27 of 30 and 20 of 20 with the extra bench), 28 of 30 and 18 of 20 in the partition | release 1.1 sign-off; mutant_cases.rst |
-| Planted faults | every hazard of the design review caught | 13 of 13 at the top, 8 of 8 in the partition | release 1.1 sign-off |
+| Core clock, top | as above | setup +0.218 ns (slow), hold +0.026 ns (fast, shift mode; +0.080 ns in func), every mode and corner | top_route_13 recording and release sign-off |
+| Throughput | one chip every 26 cycles, 10 samples every 13 cycles | 26.0 and 13.0 (worst channel, sustained run) | testbench `+test=workload`, chan_route_10 and top_route_13 sign-off |
+| Testbench | self-checking, bit-exact against the reference model | 16 of 16 bench items pass at the top and 15 of 15 in the partition, the case `boundary` among them; coverage 99.7% of lines and 99.0% of branches at the top, 99.7% of lines and 99.3% of branches in the partition; mutants by the design's bench alone 26 of 30 and 19 of 20 at the top, 27 of 30 and 18 of 20 in the partition | chan_route_10 and top_route_13 release sign-off; `doc/plan.rst`, section Mutants |
+| Planted faults | every hazard of the design review caught | 13 of 13 at the top, 9 of 9 in the partition | chan_route_10 and top_route_13 release sign-off |
 | Partition utilization | 52% | miss: 55.3% of the core less SRAMs and hard halos after routing, fill and decap aside, 48.1% as placed (`scripts/check_floorplan.py`) | chan_route_10 |
-| Die | at most 1,280,000 um2 (partition) and 7,320,000 um2 (top), 1.5:1 and 2:1 | partition 922.56 x 1383.48 um (1,276,343 um2), top 3820.32 x 1910.16 um (7,297,422 um2); both goals pass in sign-off | release 1.1 sign-off |
+| Die | at most 1,280,000 um2 (partition) and 7,320,000 um2 (top), 1.5:1 and 2:1 | partition 922.56 x 1383.48 um (1,276,343 um2), top 3820.32 x 1910.16 um (7,297,422 um2); both goals pass in sign-off | chan_route_10 and top_route_13 release sign-off |
 | Partition clock | tree within 1.8 ns | latency 1.16 to 1.60 ns at slow, clock slew 56 ps at typical, port skew 0.126 ns at slow | chan_route_10 views and release sign-off |
-| Flat clock tree | insertion at most 5.1 ns, skew at most 0.7 ns, clock-tree pins at most 150 ps at typical | insertion 4.298 ns, skew 0.510 ns over 18,001 clock pins (slow); no pin over 150 ps at typical (worst 138 ps; worst 173 ps at slow, reported) | `scripts/checks/clock_tree.py` on release 1.1 |
-| Flat timing | setup and hold flat across both levels | setup +0.244 ns, hold +0.012 ns over func, shift and bist at slow and fast | `scripts/checks/flat_timing.py` on release 1.1 |
-| Static IR drop | 0.6% in the partition, 1.0% at the top, 1.6% in all | partition 0.159%; top 0.265% (VDD) and 0.247% (VSS); 0.423% together (`scripts/checks/ir_split.py`) | release 1.1 sign-off |
-| Spare cells | within 150 um of every cell | miss: 0 of 30,863 cells out of reach in the partition, 1,054 of 19,905 at the top and 1,054 of 143,357 flat, where the fix took cells of six groups | `scripts/checks/spares.py` on release 1.1 (listed in `signoff/pending`) |
-| Decap | in every row gap that fits one | partition: 0 of 10,057 gaps without decap; top: 0 of 8,149 | `scripts/checks/decap.py` on release 1.1 |
-| Memory BIST on the final netlists | all 16 SRAMs tested, a stuck bit caught in each kind | 5782 cycles (43.4 us), clean run passes; stuck bits in a queue, a frame buffer and a coefficient RAM caught | `scripts/checks/mbist_netlist.py` on release 1.1 |
-| Scan | 11 chains shift on the final netlist | 11 of 11 top chains (17,338 flops), 2 of 2 partition chains (3,469 flops) | `scripts/checks/scan_shift.py` on release 1.1 |
-| DRC, LVS, antennas | zero on the filled GDS, partitions and top | partition and top: DRC 0, LVS clean, antennas 0 | release 1.1 sign-off |
+| Flat clock tree | insertion at most 5.1 ns, skew at most 0.7 ns, clock-tree pins at most 150 ps at typical | insertion 4.019 ns, skew 0.680 ns over 18,735 clock pins (slow); no pin over 150 ps at typical (worst 133 ps; worst 166 ps at slow, reported) | `scripts/checks/clock_tree.py` on top_route_13 |
+| Flat timing | setup and hold flat across both levels | setup +0.218 ns, hold +0.034 ns over func, shift and bist at slow and fast | `scripts/checks/flat_timing.py` on top_route_13 |
+| Static IR drop | 0.6% in the partition, 1.0% at the top, 1.6% in all | partition 0.170% (VDD) and 0.131% (VSS); top 0.24% (VDD) and 0.22% (VSS); 0.409% together (`scripts/checks/ir_split.py`) | chan_route_10 and top_route_13 release sign-off |
+| Spare cells | within 150 um of every cell | miss: 0 of 32,631 cells out of reach in the partition, 125 of 21,114 at the top and 125 of 151,638 flat, where two top groups lack cells | `scripts/checks/spares.py` on top_route_13 (listed in `signoff/pending`) |
+| Decap | in every row gap that fits one | partition: 0 of 10,304 gaps without decap; top: 0 of 9,061 | `scripts/checks/decap.py` on top_route_13 |
+| Memory BIST on the final netlists | all 16 SRAMs tested, a stuck bit caught in each kind | 5782 cycles (43.4 us), clean run passes; stuck bits in a queue, a frame buffer and a coefficient RAM caught | `scripts/checks/mbist_netlist.py` on top_route_13 |
+| Scan | 11 chains shift on the final netlist | 11 of 11 top chains (18,072 flops), 2 of 2 partition chains (3,628 flops) | `scripts/checks/scan_shift.py` on top_route_13 |
+| DRC, LVS, antennas | zero on the filled GDS, partitions and top | partition and top: DRC 0, LVS clean, antennas 0 | chan_route_10 and top_route_13 release sign-off |
 
 ## RTL freeze
 
