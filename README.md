@@ -24,7 +24,7 @@ The top's layout is top_route_13 (`runs/top_route_13.rst`), built by `make -o vi
 
 The project's own checks on these layouts (`make bench-extra`, then `bash scripts/checks/run_all.sh` with the top's recording run as its extracted layout) passed 9 of 10 (`runs/top_route_13_checks.txt`): xprop, the memory BIST on the synthesised and the final netlists, scan shift (11 of 11 top chains with 18,072 flops, 2 of 2 in the partition with 3,628), flat timing (setup +0.218 ns, hold +0.034 ns), clock tree (insertion 4.019 ns, skew 0.680 ns, no pin over 150 ps at the typical corner), decap, and `bench_case` with the case `boundary` (0 mismatches in 16,891 samples). `spares` fails: two spare groups at the top's south edge (near x = 1410 to 1438 um) lack cells, which leaves 125 top cells out of reach. The IR split, run alone on the release run's report, passed: 0.409% in all at peak power. `make bench-extra` passed.
 
-CI's command (`.ci/run`) passed in a fresh clone with an empty `HOME` at commit f7dadc3, with the case `boundary`, in 957 s. It has not run on the commits after it, which change the partition's fill, documents and run records only.
+CI's command (`.ci/run`) passed in a fresh clone with an empty `HOME` at commit 758cdd6, with the case `boundary`, in 759 s, while no other run used the machine.
 
 Release 1.1's ECO is kept in `eco/offset/` and is used by neither the build nor CI: the RTL patch and `apply.sh`, the metal-only stage `eco_offset.tcl`, the ECO's design and sign-off configuration (`utx_top-offset.json`, `utx_top-offset.toml`) and `check_base.py`. They run at commit 4cdcd46, where they sit in `eco/`, `flow/utx_top/`, `designs/`, `signoff/` and `scripts/`. ECO rounds 4 to 6 (`make top-eco4` to `top-eco6-fix`) mended what the first three rounds left on top_route_9's layout. They are targets of their own, not part of `make top` or CI, and they run at commit ea9a85b (release 1.0), whose `make top` runs all six rounds.
 
