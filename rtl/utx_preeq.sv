@@ -39,8 +39,7 @@ module utx_preeq (
 );
 
   localparam int TAPS = 24;
-  localparam int LINE = TAPS + 1;
-  localparam int START_DELAY = 23;
+  localparam int DUE_DELAY = 22;
   localparam int OUTPUT_DELAY = 68;
   localparam int SWAP_TICKS = 2;
   localparam logic signed [15:0] UNITY = 16'sh4000;
@@ -48,16 +47,25 @@ module utx_preeq (
   // Chip capture
   // At a moved S-CDMA frame boundary two chips can come one tick apart. The
   // second one's multiply-accumulate then starts late, right after the first,
-  // and the ones after it catch up by two cycles a chip. Every output still
+  // and the ones after it catch up by one cycle a chip. Every output still
   // leaves OUTPUT_DELAY cycles after its chip.
-  logic [OUTPUT_DELAY-2:0] chip_age;
+  logic signed [10:0] chip_i [2];
+  logic signed [10:0] chip_q [2];
   logic [6:0]         chip_settings [2];
-  logic               settings_write;
+  logic               chip_write;
   logic               settings_read;
+  logic               chip_read;
   logic               head_bank;
   logic               head_eq;
   logic [4:0]         head_tap;
+  logic [4:0]         due_count [2];
+  logic               due_next;
+  logic               due;
   logic               start_waiting;
+  logic [3:0]         late_count;
+  logic [5:0]         output_count [2];
+  logic               output_next;
+  logic               output_due;
   logic               mac_free;
   logic               start;
 
@@ -70,7 +78,6 @@ module utx_preeq (
   logic               host_pending;
   logic               host_write;
   logic [5:0]         host_word;  // bit 5 set for the shadow set
-  logic [31:0]        host_data;
   logic               host_quick;
   logic               host_quick_read;
   logic               host_grant;
@@ -90,94 +97,147 @@ module utx_preeq (
   logic               mac_uses_ram;
 
   // MAC pipeline flags, indexed by cycles after the read
-  logic [6:1]         stage_valid;
-  logic [6:1]         stage_first;
-  logic [6:1]         stage_last;
+  logic [4:1]         stage_valid;
+  logic [4:1]         stage_first;
+  logic [4:1]         stage_last;
   logic [2:1]         stage_main;
   logic [2:1]         stage_eq;
   logic               acc_done;
 
-  // Chip delay line, written in turn
-  logic signed [10:0] line_i [LINE];
-  logic signed [10:0] line_q [LINE];
+  // Chip delay line, entry 0 newest
+  logic signed [10:0] line_i [TAPS];
+  logic signed [10:0] line_q [TAPS];
   logic [4:0]         flush_count;
-  logic               line_enable;
-  logic [4:0]         line_write;
-  logic [4:0]         line_oldest;
-  logic [4:0]         run_oldest;
-  logic [4:0]         line_read;
-  logic signed [10:0] line_word_i;
-  logic signed [10:0] line_word_q;
+  logic               insert;
+  logic               rotate;
 
   // MAC datapath
   logic [31:0]        read_word;
   logic signed [15:0] coef_real;
   logic signed [15:0] coef_imag;
-  logic signed [15:0] chosen_real;
-  logic signed [15:0] chosen_imag;
   logic signed [15:0] op_coef_real;
   logic signed [16:0] op_coef_diff;
   logic signed [16:0] op_coef_sum;
-  logic signed [10:0] op_x_i;
-  logic signed [10:0] op_x_q;
   logic signed [11:0] op_x_sum;
   logic signed [21:0] common_high;
-  logic signed [22:0] common_low;
+  logic signed [21:0] common_low;
   logic signed [21:0] real_high;
-  logic signed [23:0] real_low;
+  logic signed [22:0] real_low;
   logic signed [21:0] imag_high;
-  logic signed [23:0] imag_low;
-  logic signed [28:0] term_real;
-  logic signed [28:0] term_imag;
+  logic signed [22:0] imag_low;
   logic signed [31:0] acc_real;
   logic signed [31:0] acc_imag;
   logic signed [17:0] scaled_real;
   logic signed [17:0] scaled_imag;
-  logic signed [11:0] result_i;
-  logic signed [11:0] result_q;
 
-  // Count the cycles since each chip
+  // Queue each chip with the settings that apply to it
+  // The settings leave the queue when the chip's MAC starts, the chip when it
+  // enters the line.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chip_age <= '0;
-    end else begin
-      chip_age <= {chip_age[OUTPUT_DELAY-3:0], x_valid};
-    end
-  end
-
-  // Queue the settings that apply to each chip
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settings_write <= 1'b0;
+      chip_write <= 1'b0;
       settings_read <= 1'b0;
-      for (int n = 0; n < 2; n++) begin
-        chip_settings[n] <= '0;
-      end
+      chip_read <= 1'b0;
     end else begin
       if (x_valid) begin
-        chip_settings[settings_write] <= {active_bank, eq_enable, main_tap};
-        settings_write <= !settings_write;
+        chip_write <= !chip_write;
       end
       if (start) begin
         settings_read <= !settings_read;
       end
+      if (insert && flush_count == '0) begin
+        chip_read <= !chip_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 2; n++) begin
+        chip_settings[n] <= '0;
+      end
+    end else if (x_valid) begin
+      chip_settings[chip_write] <= {active_bank, eq_enable, main_tap};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_valid) begin
+      chip_i[chip_write] <= x_i;
+      chip_q[chip_write] <= x_q;
     end
   end
 
   assign {head_bank, head_eq, head_tap} = chip_settings[settings_read];
 
+  // Time each chip's MAC start
+  // Chips come at least a tick apart, so two counts cover every chip before
+  // its start is due.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      due_next <= 1'b0;
+      for (int n = 0; n < 2; n++) begin
+        due_count[n] <= '0;
+      end
+    end else begin
+      for (int n = 0; n < 2; n++) begin
+        if (x_valid && due_next == 1'(n)) begin
+          due_count[n] <= 5'(DUE_DELAY);
+        end else if (due_count[n] != '0) begin
+          due_count[n] <= due_count[n] - 5'd1;
+        end
+      end
+      if (x_valid) begin
+        due_next <= !due_next;
+      end
+    end
+  end
+
+  assign due = due_count[0] == 5'd1 || due_count[1] == 5'd1;
+
   // Start the MAC a fixed delay after the chip, or once the one before ends
-  // A host request waiting at the end of a MAC takes the next cycle first.
-  assign mac_free = !read_active || (read_step == 5'(TAPS - 1) && !host_pending);
-  assign start = (chip_age[START_DELAY-2] || start_waiting) && mac_free;
+  // Every MAC leaves a free cycle after its last read, which a waiting host
+  // request takes.
+  assign mac_free = !read_active;
+  assign start = (due || start_waiting) && mac_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_waiting <= 1'b0;
+      late_count <= '0;
     end else begin
-      start_waiting <= (chip_age[START_DELAY-2] || start_waiting) && !mac_free;
+      start_waiting <= (due || start_waiting) && !mac_free;
+      if (start) begin
+        late_count <= '0;
+      end else if (due || start_waiting) begin
+        late_count <= late_count + 4'd1;
+      end
     end
   end
+
+  // Time each output from its MAC start, less the cycles that the start waited
+  // Starts are at least 25 cycles apart, so two counts cover every output.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_next <= 1'b0;
+      for (int n = 0; n < 2; n++) begin
+        output_count[n] <= '0;
+      end
+    end else begin
+      for (int n = 0; n < 2; n++) begin
+        if (start && output_next == 1'(n)) begin
+          output_count[n] <= 6'(OUTPUT_DELAY - DUE_DELAY - 1) - 6'(late_count);
+        end else if (output_count[n] != '0) begin
+          output_count[n] <= output_count[n] - 6'd1;
+        end
+      end
+      if (start) begin
+        output_next <= !output_next;
+      end
+    end
+  end
+
+  assign output_due = output_count[0] == 6'd1 || output_count[1] == 6'd1;
 
   // Latch the settings of the run
   always_ff @(posedge clk) begin
@@ -252,7 +312,6 @@ module utx_preeq (
       host_pending <= 1'b0;
       host_write <= 1'b0;
       host_word <= '0;
-      host_data <= '0;
       host_quick <= 1'b0;
       host_quick_read <= 1'b0;
       refused <= 1'b0;
@@ -267,7 +326,6 @@ module utx_preeq (
         host_pending <= 1'b1;
         host_write <= 1'b1;
         host_word <= {1'b1, request_tap};
-        host_data <= coef_wdata;
       end else if (coef_rd && request_valid_tap) begin
         host_pending <= 1'b1;
         host_write <= 1'b0;
@@ -289,7 +347,6 @@ module utx_preeq (
       ram_en <= 1'b0;
       ram_wr <= 1'b0;
       ram_addr <= '0;
-      ram_wdata <= '0;
     end else if (mac_uses_ram) begin
       ram_en <= 1'b1;
       ram_wr <= 1'b0;
@@ -298,10 +355,19 @@ module utx_preeq (
       ram_en <= 1'b1;
       ram_wr <= host_write;
       ram_addr <= {host_word[5] ^ active_bank, host_word[4:0]};
-      ram_wdata <= {32'd0, host_data};
     end else begin
       ram_en <= 1'b0;
       ram_wr <= 1'b0;
+    end
+  end
+
+  // Hold the write data at the RAM's pins from the request on
+  // Only host writes use it, and no request comes before the last is answered.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ram_wdata <= '0;
+    end else if (coef_wr && request_valid_tap && request_shadow && !commit_pending) begin
+      ram_wdata <= {32'd0, coef_wdata};
     end
   end
 
@@ -337,68 +403,46 @@ module utx_preeq (
       stage_eq <= '0;
       acc_done <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[5:1], read_active};
-      stage_first <= {stage_first[5:1], read_active && read_step == 5'd0};
-      stage_last <= {stage_last[5:1], read_active && read_step == 5'(TAPS - 1)};
+      stage_valid <= {stage_valid[3:1], read_active};
+      stage_first <= {stage_first[3:1], read_active && read_step == 5'd0};
+      stage_last <= {stage_last[3:1], read_active && read_step == 5'(TAPS - 1)};
       stage_main <= {stage_main[1], read_active && 5'(TAPS - 1) - read_step == run_tap};
       stage_eq <= {stage_eq[1], run_eq};
-      acc_done <= stage_valid[6] && stage_last[6];
+      acc_done <= stage_valid[4] && stage_last[4];
     end
   end
 
-  // Write each chip over the oldest entry of the line
-  // The line is cleared after reset by writing zero to every entry, which
-  // saves a reset on each of them. It holds one entry more than the taps, so
-  // that a chip can arrive before the MAC of the chip ahead of it has read
-  // the oldest entry.
+  // Insert each chip into the line before its MAC, and rotate the line once per MAC step
+  // The line is cleared after reset by inserting zero into every entry, which
+  // saves a reset on each of them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flush_count <= 5'(LINE);
+      flush_count <= 5'(TAPS);
     end else if (flush_count != '0) begin
       flush_count <= flush_count - 5'd1;
     end
   end
 
-  assign line_enable = x_valid || flush_count != '0;
+  assign insert = (stage_valid[2] && stage_first[2]) || flush_count != '0;
+  assign rotate = stage_valid[3];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      line_write <= '0;
-    end else if (line_enable) begin
-      line_write <= (line_write == 5'(LINE - 1)) ? '0 : line_write + 5'd1;
+    if (insert || rotate) begin
+      if (flush_count != '0) begin
+        line_i[0] <= 11'sd0;
+        line_q[0] <= 11'sd0;
+      end else if (insert) begin
+        line_i[0] <= chip_i[chip_read];
+        line_q[0] <= chip_q[chip_read];
+      end else begin
+        line_i[0] <= line_i[TAPS - 1];
+        line_q[0] <= line_q[TAPS - 1];
+      end
+      for (int t = 1; t < TAPS; t++) begin
+        line_i[t] <= line_i[t - 1];
+        line_q[t] <= line_q[t - 1];
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (line_enable) begin
-      line_i[line_write] <= (flush_count != '0) ? 11'sd0 : x_i;
-      line_q[line_write] <= (flush_count != '0) ? 11'sd0 : x_q;
-    end
-  end
-
-  // Read the line from the oldest entry of each MAC on
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      line_oldest <= 5'(LINE - TAPS + 1);
-      run_oldest <= '0;
-    end else if (start) begin
-      line_oldest <= (line_oldest == 5'(LINE - 1)) ? '0 : line_oldest + 5'd1;
-      run_oldest <= line_oldest;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_valid[1] && stage_first[1]) begin
-      line_read <= run_oldest;
-    end else if (stage_valid[2]) begin
-      line_read <= (line_read == 5'(LINE - 1)) ? '0 : line_read + 5'd1;
-    end
-  end
-
-  // Register the selected entry, because the read select fans out to every entry
-  always_ff @(posedge clk) begin
-    line_word_i <= line_i[line_read];
-    line_word_q <= line_q[line_read];
   end
 
   // Select the coefficient, forcing the main tap when the equalizer is off
@@ -412,60 +456,43 @@ module utx_preeq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    chosen_real <= coef_real;
-    chosen_imag <= coef_imag;
-  end
-
   // Form the operands of the three-multiply complex product
+  // The chip operands are the line's last entry, and the sum of the entry
+  // that moves into it next.
   always_ff @(posedge clk) begin
-    op_coef_real <= chosen_real;
-    op_coef_diff <= 17'(chosen_imag) - 17'(chosen_real);
-    op_coef_sum <= 17'(chosen_real) + 17'(chosen_imag);
-    op_x_i <= line_word_i;
-    op_x_q <= line_word_q;
-    op_x_sum <= 12'(line_word_i) + 12'(line_word_q);
+    op_coef_real <= coef_real;
+    op_coef_diff <= 17'(coef_imag) - 17'(coef_real);
+    op_coef_sum <= 17'(coef_real) + 17'(coef_imag);
+    op_x_sum <= 12'(line_i[TAPS - 2]) + 12'(line_q[TAPS - 2]);
   end
 
   // Multiply by the upper and lower six bits of each chip operand
   // Each product is split in two so that no register stage holds a full
-  // multiplier; the halves meet again in the adder of the next stage.
+  // multiplier; the halves meet again in the accumulator's adder.
   always_ff @(posedge clk) begin
     common_high <= op_coef_real * signed'(op_x_sum[11:6]);
     common_low <= op_coef_real * signed'({1'b0, op_x_sum[5:0]});
-    real_high <= op_coef_sum * signed'(op_x_q[10:6]);
-    real_low <= op_coef_sum * signed'({1'b0, op_x_q[5:0]});
-    imag_high <= op_coef_diff * signed'(op_x_i[10:6]);
-    imag_low <= op_coef_diff * signed'({1'b0, op_x_i[5:0]});
+    real_high <= op_coef_sum * signed'(line_q[TAPS - 1][10:6]);
+    real_low <= op_coef_sum * signed'({1'b0, line_q[TAPS - 1][5:0]});
+    imag_high <= op_coef_diff * signed'(line_i[TAPS - 1][10:6]);
+    imag_low <= op_coef_diff * signed'({1'b0, line_i[TAPS - 1][5:0]});
   end
 
-  // Combine into the real and imaginary terms
+  // Combine the halves into the real and imaginary terms, and accumulate them with the rounding constant
   always_ff @(posedge clk) begin
-    term_real <= (29'(common_high) <<< 6) + 29'(common_low) - (29'(real_high) <<< 6) - 29'(real_low);
-    term_imag <= (29'(common_high) <<< 6) + 29'(common_low) + (29'(imag_high) <<< 6) + 29'(imag_low);
-  end
-
-  // Accumulate with the rounding constant
-  always_ff @(posedge clk) begin
-    if (stage_valid[6] && stage_first[6]) begin
-      acc_real <= 32'(term_real) + 32'sd8192;
-      acc_imag <= 32'(term_imag) + 32'sd8192;
-    end else if (stage_valid[6]) begin
-      acc_real <= acc_real + 32'(term_real);
-      acc_imag <= acc_imag + 32'(term_imag);
+    if (stage_valid[4]) begin
+      acc_real <= (stage_first[4] ? 32'sd8192 : acc_real) + (32'(common_high) <<< 6) + 32'(common_low)
+                  - (32'(real_high) <<< 6) - 32'(real_low);
+      acc_imag <= (stage_first[4] ? 32'sd8192 : acc_imag) + (32'(common_high) <<< 6) + 32'(common_low)
+                  + (32'(imag_high) <<< 6) + 32'(imag_low);
     end
   end
 
   // Scale and saturate the result, and hand it on at its fixed time
+  // The result stays on y_i and y_q until the next MAC ends, after the
+  // symbol line has taken it.
   assign scaled_real = acc_real[31:14];
   assign scaled_imag = acc_imag[31:14];
-
-  always_ff @(posedge clk) begin
-    if (acc_done) begin
-      result_i <= saturate(scaled_real);
-      result_q <= saturate(scaled_imag);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -473,10 +500,10 @@ module utx_preeq (
       y_i <= '0;
       y_q <= '0;
     end else begin
-      y_valid <= chip_age[OUTPUT_DELAY-2];
-      if (chip_age[OUTPUT_DELAY-2]) begin
-        y_i <= result_i;
-        y_q <= result_q;
+      y_valid <= output_due;
+      if (acc_done) begin
+        y_i <= saturate(scaled_real);
+        y_q <= saturate(scaled_imag);
       end
     end
   end

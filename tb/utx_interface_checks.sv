@@ -308,7 +308,11 @@ module utx_preeq_checks (
   input logic commit,
   input logic commit_pending,
   input logic swap_now,
-  input logic active_bank
+  input logic active_bank,
+  input logic x_valid,
+  input logic chip_taken,
+  input logic acc_done,
+  input logic y_valid
 );
 
   // Longest wait: the 24 reads of one output, then the free cycle
@@ -366,6 +370,61 @@ module utx_preeq_checks (
     again_bank <= active_bank;
     if (live && commit && commit_pending) begin
       $display("[%10.3f us] checks: %m: commit while a commit is pending, ignored", $realtime / 1000.0);
+    end
+  end
+
+  // Every output is ready when it is handed on, and stays until the symbol line takes it
+  // The symbol line takes an output PUSH_DELAY cycles after its y_valid
+  // (utx_rrc_interp). At most two chips wait for the line.
+  localparam int PUSH_DELAY = 8;
+  localparam int CHIP_QUEUE = 2;
+
+  int chips_waiting;
+  int results;
+  int outputs;
+  int since_output;
+  int most_waiting;
+
+  initial begin
+    chips_waiting = 0;
+    results = 0;
+    outputs = 0;
+    since_output = PUSH_DELAY;
+    most_waiting = 1;
+  end
+
+  always @(posedge clk) begin
+    if (!live) begin
+      chips_waiting <= 0;
+      results <= 0;
+      outputs <= 0;
+      since_output <= PUSH_DELAY;
+    end else begin
+      if (x_valid && chips_waiting - int'(chip_taken) >= CHIP_QUEUE) begin
+        $error("checks: %m: a chip arrives with %0d chips waiting for the line", chips_waiting);
+      end
+      if (x_valid && chips_waiting + 1 - int'(chip_taken) > most_waiting) begin
+        most_waiting <= chips_waiting + 1 - int'(chip_taken);
+        $display("[%10.3f us] checks: %m: %0d chips wait for the pre-equalizer's line",
+                 $realtime / 1000.0, chips_waiting + 1 - int'(chip_taken));
+      end
+      if (chip_taken && chips_waiting == 0) begin
+        $error("checks: %m: the line takes a chip that did not come");
+      end
+      chips_waiting <= chips_waiting + int'(x_valid) - int'(chip_taken);
+      if (acc_done && results != outputs) begin
+        $error("checks: %m: a result replaces one that was not handed on");
+      end
+      if (acc_done && since_output < PUSH_DELAY) begin
+        $error("checks: %m: a result replaces the output of %0d cycles before, which the symbol line takes after %0d",
+               since_output, PUSH_DELAY);
+      end
+      if (y_valid && results != outputs + 1) begin
+        $error("checks: %m: an output is handed on before its result is ready");
+      end
+      results <= results + int'(acc_done);
+      outputs <= outputs + int'(y_valid);
+      since_output <= y_valid ? 1 : (since_output < PUSH_DELAY ? since_output + 1 : PUSH_DELAY);
     end
   end
 
@@ -487,7 +546,11 @@ bind utx_preeq utx_preeq_checks u_interface_checks (
   .commit         (commit),
   .commit_pending (commit_pending),
   .swap_now       (swap_now),
-  .active_bank    (active_bank)
+  .active_bank    (active_bank),
+  .x_valid        (x_valid),
+  .chip_taken     (insert && flush_count == '0),
+  .acc_done       (acc_done),
+  .y_valid        (y_valid)
 );
 
 bind utx_chan_regs utx_status_checks u_interface_checks (

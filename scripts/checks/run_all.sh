@@ -93,6 +93,7 @@ if [ "$faults" -eq 0 ]; then
   run ir_split pass $checks/ir_split.py --partition-report "$signoff_chan/report.json" \
     --top-report "$signoff_top/report.json"
   run bench_case pass $checks/bench_case.py --test boundary
+  run utilization pass $checks/utilization.py --partition "$final_chan/6_final.odb"
 else
   # Faults: each check must catch what is planted in it or in its bad case
   run xprop_fault fail $checks/xprop.py --plant "${netlist_arguments[@]}"
@@ -121,6 +122,8 @@ else
     --partition-routed $cases/decap_missing.def
   run decap_refilled pass $checks/decap.py --levels utx_chan --partition $cases/decap_refilled.def \
     --partition-routed $cases/decap_good.def
+  run utilization_under pass $checks/utilization.py --partition $cases/utilization_under.def
+  run utilization_over fail $checks/utilization.py --partition $cases/utilization_over.def
   run ir_split_good pass $checks/ir_split.py --partition-report $cases/ir_split_utx_chan.json \
     --top-report $cases/ir_split_utx_top.json
   run ir_split_object pass $checks/ir_split.py --partition-report $cases/ir_split_utx_chan_figure_object.json \
