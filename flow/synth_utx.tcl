@@ -30,6 +30,22 @@ dfflegalize -cell {$_DFF_?_} 01 -cell {$_DFF_???_} 01 -cell {$_DFFE_??_} 01 \
 opt_merge
 opt_clean
 
+# Keep a register enable where an input port drives the enable through logic alone
+# A clock gate's clock pin leads its registers by the gate and the tree below it, while an input's
+# budget counts from the registers' mean clock arrival. An enable that comes from such an input
+# therefore has less time at a gate than at the registers' own data inputs. Registers whose enable
+# the inputs named by CLOCK_GATE_FREE_INPUTS (a Yosys name pattern) reach through logic alone keep
+# a multiplexer at D and get no clock gate.
+set free_inputs [env_var_or_empty CLOCK_GATE_FREE_INPUTS]
+if { $free_inputs != "" } {
+  select -set free_cone i:$free_inputs %coe*
+  select -set free_registers @free_cone %co1:+\[E\] @free_cone %d
+  set free [tee -q -s result.string select -list @free_registers]
+  puts "Registers with an enable from inputs $free_inputs, kept without a clock gate:\
+    [llength [split [string trim $free] \n]]"
+  dffunmap -ce-only @free_registers
+}
+
 # Gate clocks of registers that share an enable
 puts "Inferring clock gates on $::env(CLOCK_GATE_CELL)"
 clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK \

@@ -47,6 +47,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 7512
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_GATE_TEST_PORT = test_mode
 export CLOCK_GATE_MIN_REGISTERS = 4
+# The stream inputs' budget (3.75 ns from the registers' mean clock arrival) leaves no room for the
+# lead of a gate's clock pin over its registers: the skid buffer's slots keep a register enable.
+export CLOCK_GATE_FREE_INPUTS = s_axis_*
 
 # Floorplan: four partitions in a row, 30 um apart and 20 um from the die edges, on a 2:1 die
 # Width and height snap to the 0.48 um site and the 0.42 um track pitch, the core to whole rows.
