@@ -185,5 +185,5 @@ The plan was read against the requirements for faults in normal operation, at li
    * - Q10
      - A release that moved an S-CDMA frame boundary so that a chip period started in the tick before the new ``sync_tick`` lost that chip. The timing unit gave chip 0 of the new frame 13 cycles after it, the spreader restarted its sixteen reads on chip 0 at read 12 of the earlier chip, and the pre-equalizer's capture register and start count kept only the later of two chips. In a shortened frame the last data chip was lost, so the despreading of the frame's last interval failed at every code. A ranging update that moves ``Oi`` by one tick during a grant does this.
      - serious
-     - The spreader holds a chip that starts while the earlier one still reads, and hands it on at its own time. The earlier chip keeps reading the buffer that was on air when it began, and the buffer's clearing waits for it. The pre-equalizer writes each chip into a 25-entry line as it arrives, queues the chips' settings, runs its multiply-accumulates back to back until the late one has caught up, and hands every output on 68 cycles after its chip. The interface (section Timebase and release) and the plan (sections Spreader and Pre-equalizer) state the rule.
+     - The spreader holds a chip that starts while the earlier one still reads, and hands it on at its own time. The earlier chip keeps reading the buffer that was on air when it began, and the buffer's clearing waits for it. The pre-equalizer queues each chip with its settings two deep, puts it into its 24-entry chip line just before its multiply-accumulate, starts the multiply-accumulates 25 cycles apart until the late one has caught up, and hands every output on 68 cycles after its chip. The interface (section Timebase and release) and the plan (sections Spreader and Pre-equalizer) state the rule.
      - ``boundary``, in the run ``resets+fraction+grid+boundary``: at rate code 0 a frame lengthened by one tick on channel 0 and a full frame shortened by one tick on channel 1, whose pre-equalizer is on and whose 24 active coefficients are read while its multiply-accumulates catch up, and at rate code 1 a frame lengthened by one tick on channel 3 and a full frame shortened by three ticks on channel 2. The RTL before the fix gave 1,147 mismatches in this case: 203 on channel 0, 306 on channel 1, 310 on channel 2 and 328 on channel 3, each after its moved boundary.

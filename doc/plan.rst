@@ -181,7 +181,7 @@ The flow holds only the registers' and SRAMs' clock pins to the limit, not the i
 Test
 ----
 
-Full scan: scan flops are swapped in after the floorplan and stitched by location after global placement, two chains a partition on ``core_clk`` and three at the top (two on ``core_clk``, one on ``dac_clk``), 11 chains at the top ports. Each chain stays on one clock, and no chain ends on a synchronizer's first stage. Clock gates are inferred in synthesis on ``sg13g2_slgcp_1``, whose test enable takes ``test_mode``. The memory BIST runs March C- over the 16 SRAMs when ``bist_mode`` rises.
+Full scan: scan flops are swapped in after the floorplan and stitched by location after global placement, two chains a partition on ``core_clk`` and three at the top (two on ``core_clk``, one on ``dac_clk``), 11 chains at the top ports. Each chain stays on one clock, and no chain ends on a synchronizer's first stage. Clock gates are inferred in synthesis on ``sg13g2_slgcp_1``, whose test enable takes ``test_mode``, for each group of four or more registers that share an enable. The 78 registers of the AXI4-Stream skid buffer's two slots are the exception: their enable comes from ``s_axis_tvalid`` through logic alone, so they keep a multiplexer at D (``CLOCK_GATE_FREE_INPUTS`` in ``flow/utx_top/config.mk``). A gate's clock pin leads its registers by the gate and the tree below it, while the stream inputs' 3.75 ns budget counts from the registers' mean clock arrival, so a gate's enable would have less time than the registers' data. The memory BIST runs March C- over the 16 SRAMs when ``bist_mode`` rises.
 
 The bench aligns each DAC window within three samples of its nominal latency, because the FIFO's read side starts at a phase of the two clocks that varies with the resets (offsets of -1 to 3 samples in the top's sign-off bench). A sample path that carries every sample one place late, its strobe on time, therefore reads as a shifted window, and no check caught a channel whose ``smp_data`` lagged its ``smp_valid`` by one cycle. The build with the latency checks bound in (``tb/run_latency_checks.sh``, in ``make bench-extra``) now also reads the summer's output register in the cycle in which it holds global sample n, 23 core cycles after phase n mod 10 of its tick, and compares every window sample with the sum recorded under its own number, with no slack. Fault ``sample_data_lags_valid`` (``utx_chan``) plants that lag, and eight of the twelve runs then fail.
 
@@ -203,7 +203,7 @@ Mutant 12 of the top's draw takes a write with strobes 1110 as complete. The run
 
 Release 1.1's scores came from ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/strobe_mutants`` and the same for ``signoff/utx_chan.toml`` with ``--out build/signoff/strobe_mutants_chan``. Both draws are sign-off's own, with no ``--seed``. Both hold the same 50 mutants as in the runs mutants_top and mutants_chan, and the partition's verdicts did not change. Between those runs and these, the ``TIMING_OFFSET`` write window in ``utx_scheduler`` became a register, which moved that file's mutants in the top's draw down by three lines and added none.
 
-The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The rows below are those of the release runs on the RTL with the fix of row Q10 (top_route_13 and chan_route_10, ``runs/top_route_13.rst`` and ``runs/chan_route_10.rst``), by the design's bench alone; the extra bench was not run on these draws. At the top the survivors are 6, 7, 19 and 30 over all modules and 101 in control logic, and in the partition 16, 20, 27 and 99 over all modules and 106 in control logic.
+The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The rows below are those of the last release runs, by the design's bench alone: at the top top_route_13's, on the RTL of f7dadc3 (``runs/top_route_13.rst``), and in the partition chan_route_11's, on this RTL (``runs/chan_route_11.rst``); the extra bench was not run on these draws. At the top the survivors are 6, 7, 19 and 30 over all modules and 101 in control logic, and in the partition 16, 20 and 25 over all modules and 98 and 106 in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -223,12 +223,12 @@ The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make be
      - not run (20 of 20 on release 1.1's RTL)
      - 19 of 20 (95%)
      - 70%
-   * - Partition (chan_route_10)
+   * - Partition (chan_route_11)
      - 30 over all modules
      - not run
      - 27 of 30 (90%)
      - 85%
-   * - Partition (chan_route_10)
+   * - Partition (chan_route_11)
      - 20 in control logic
      - not run
      - 18 of 20 (90%)
@@ -248,12 +248,12 @@ Survivors at the top:
 - 9, ``utx_spreader.sv:101``, ``u_chan3`` (earlier draws): ``chip_latched[6]`` is cleared in cycles without ``chip_go``, where it should hold. Reading the RTL shows that this changes no output. ``chip_latched`` is read only by ``fold_second``, which runs every cycle. Its result reaches the chips only as ``code_start``, taken when ``lane_first[2]`` is high, four cycles after ``chip_go``. That value was computed from ``chip_latched`` in the cycle right after ``chip_go``, before the held value matters. The prover did not decide it in its minute.
 - 30, ``utx_preeq.sv:288`` (``utx_preeq.sv:258`` on release 1.1's RTL), ``u_chan0``: ``ram_en`` is 1 in every cycle out of reset, so the coefficient RAM reads ``ram_addr`` again in idle cycles. ``ram_wr`` stays 0 there, so these are reads of the last address. Nothing uses ``read_word`` in those cycles: each MAC step and each host read takes the word of its own read, at a fixed delay. ``signoff`` sets such reads aside ("reads that no output uses") when its analysis finishes, and here it did not.
 
-Survivors in the partition (chan_route_10's draw):
+Survivors in the partition (chan_route_11's draw):
 
-- 16, ``utx_preeq.sv:287``: ``ram_en`` stuck at 1, the same as 30 at the top.
-- 20, ``utx_preeq.sv:238``: ``swap_armed && tb_tick`` stuck at 1 in ``swap_count``, so the count falls by one every cycle instead of every tick. ``swap_now`` still needs ``swap_armed``, ``tb_tick`` and a count of 1. The interface gives ``tb_tick`` every 13 cycles and ``burst_start`` only on a tick (``tb_tick`` and ``sync_tick`` arrive together). The count, armed at 2, is therefore 2 at the first tick and 1 at the second, as without the mutant. The proof does not know that port timing.
-- 27, ``chip_settings`` of ``utx_preeq``: bit 0 of a constant inverted in the memory's reset writes, so that one of the two entries of the settings queue is not cleared at reset (in the mutated netlist the clear of entry 1 takes an address that can be 0). Reading the RTL shows that this changes no output. An entry is read only as ``head_*`` at ``start``, and ``start`` comes only 22 cycles after an ``x_valid`` or later (``chip_age``, cleared at reset), which wrote the entry that ``settings_read`` then names: both pointers are cleared at reset and step once for each chip, ``x_valid`` first. The value that reset writes is therefore never read.
-- 99, ``utx_preeq.sv:263``: ``host_quick_read`` is set on a shadow write that is refused because a commit is pending, so that write's answer carries zero data instead of the last read word. The top takes ``cfg_rdata`` into ``config_read_data`` on every answer. It returns that value on AXI4-Lite only at the end of a read that it forwarded to the channel, so the value is always that read's own answer. No output of the chip shows the difference, and the interface defines no data for a write's answer.
+- 16, ``utx_preeq.sv:345``: ``ram_en`` stuck at 1, the same as 30 at the top.
+- 20, ``utx_preeq.sv:298``: ``swap_armed && tb_tick`` stuck at 1 in ``swap_count``, so the count falls by one every cycle instead of every tick. ``swap_now`` still needs ``swap_armed``, ``tb_tick`` and a count of 1. The interface gives ``tb_tick`` every 13 cycles and ``burst_start`` only on a tick (``tb_tick`` and ``sync_tick`` arrive together). The count, armed at 2, is therefore 2 at the first tick and 1 at the second, as without the mutant. The proof does not know that port timing.
+- 25, ``chip_settings`` of ``utx_preeq``: bit 0 of a constant inverted in the memory's reset writes, so that one of the two entries of the settings queue is not cleared at reset. Reading the RTL shows that this changes no output; no proof was run. An entry is read only as ``head_*`` in a cycle with ``start``. ``start`` needs ``due`` or ``start_waiting``, and both come only from a due count that an ``x_valid`` loaded; the counts and ``start_waiting`` are cleared at reset, and each ``x_valid`` gives one ``start``, 22 cycles later or after the MAC before it ends. ``chip_write`` and ``settings_read`` are cleared at reset and step once for each ``x_valid`` and each ``start``, so at every ``start`` ``settings_read`` names the entry that the chip's own ``x_valid`` wrote. The value that reset writes is therefore never read.
+- 98, ``utx_preeq.sv:322``: ``host_quick_read`` is set on a shadow write that is refused because a commit is pending, so that write's answer carries zero data instead of the last read word. The top takes ``cfg_rdata`` into ``config_read_data`` on every answer. It returns that value on AXI4-Lite only at the end of a read that it forwarded to the channel, so the value is always that read's own answer. No output of the chip shows the difference, and the interface defines no data for a write's answer.
 - 106, ``utx_rrc_interp.sv:82``: the inverted condition loads ``rate`` in every cycle except the anchor's tick, so the shaping interpolator follows the configured rate code, delayed by the anchor pipeline, instead of taking it at the anchor. This differs only between a change of ``CH_CFG``'s rate code and the next anchor. ``CH_CFG`` may change only while the channel is idle, so only the tail of the previous burst that is still in the filter could step at the new rate. Since the mutant survives, no case changes the rate code while such a tail remains.
 
 Signal processing
@@ -332,7 +332,7 @@ Input x[n] is the complex 11-bit chip value, one per chip period. With the 24 co
 
 computed separately for the real and imaginary part of the complex product. When the pre-equalizer is off, c[mt] is 0x4000 and the other taps are zero, so the delay through the equalizer does not change.
 
-The multiply-accumulate of chip n starts 23 cycles after x[n], or as soon as the one before it ends, and y[n] leaves 68 cycles after x[n] in every case. Two chips one tick apart, at a moved S-CDMA frame boundary, put the second one's start 11 cycles late (12 where a host access takes the cycle between them). The ones after it then run back to back and catch up by two cycles a chip at the top rate, or by one where a host access takes the cycle between two of them. A host access that waits at the end of a multiply-accumulate takes the next cycle first. The chip delay line has 25 entries, so that x[n + 1] can be written before the multiply-accumulate of x[n] has read its oldest tap.
+The multiply-accumulate of chip n starts 23 cycles after x[n], or as soon as the one before it leaves it room, and y[n] leaves 68 cycles after x[n] in every case. A multiply-accumulate reads its 24 taps in 24 cycles and leaves the cycle after them free, so starts are at least 25 cycles apart, and a host access that waits takes that free cycle. Two chips one tick (13 cycles) apart, at a moved S-CDMA frame boundary, put the second one's start 12 cycles late. The ones after it catch up by one cycle a chip at the top rate of one chip every 26 cycles. Chips wait with their settings in a two-entry queue, and each enters the 24-entry rotating chip line just before its multiply-accumulate, which reads the line from its oldest chip.
 
 Shaping interpolator
 ~~~~~~~~~~~~~~~~~~~~

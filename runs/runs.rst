@@ -306,5 +306,15 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 0
      - 12,643 (synthesised)
      - 443,757
+   * - chan_route_11
+     - utx_chan
+     - ``make views THREADS=12`` on e63f1db's pre-equalizer in a build folder that started empty; utilization 52.2% after routing (own check fails, ``signoff/pending``); ``signoff run --release`` SIGNOFF PASS, 31 checks (chan_route_11.rst)
+     - +0.414
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 31,702
+     - 522,424
 
 Testbench runs that decided something are recorded beside the flow runs: ``offset_case.rst`` (the ``TIMING_OFFSET`` case on release 1.0 and on the fix of 59e12ad), ``fraction_reset_case.rst`` (the ``fraction`` case and the ``rst_n`` clear of ``dac_data`` on release 1.1's RTL and on the fixes) ``grid_case.rst`` (the S-CDMA frame offset cases ``grid`` and ``boundary``) and ``boundary_case.rst`` (the case ``boundary`` on the RTL before and after the fix of row Q10).

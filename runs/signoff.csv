@@ -4,18 +4,18 @@ utx_chan,bench_cycles_per_chip,26
 utx_chan,bench_cycles_per_ten_samples,13
 utx_chan,bench_sustained_end_ns,379804
 utx_chan,bench_sustained_start_ns,174434
-utx_chan,cell_area_um2,553583
+utx_chan,cell_area_um2,522424
 utx_chan,core_area_um2,1.24926e+06
 utx_chan,die_area_um2,1.27634e+06
 utx_chan,excepted_endpoints,0
 utx_chan,exceptions,4
-utx_chan,hold_slack_ns,0.06462
+utx_chan,hold_slack_ns,0.053194
 utx_chan,period_ns,7.512
-utx_chan,power_mw,39.0542
-utx_chan,setup_slack_ns,0.347322
-utx_chan,synth_cells,33113
-utx_chan,timed_endpoints,23850
-utx_chan,wire_length_um,1.50771e+06
+utx_chan,power_mw,42.7979
+utx_chan,setup_slack_ns,0.413935
+utx_chan,synth_cells,31532
+utx_chan,timed_endpoints,22401
+utx_chan,wire_length_um,1.38261e+06
 utx_top,bench_cycles,50566
 utx_top,bench_cycles_per_chip,26
 utx_top,bench_cycles_per_ten_samples,13

@@ -148,9 +148,12 @@ export CLOCK_REBALANCE_EARLY = 0.2
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/decap.tcl
 
-# Antenna repair after detailed routing, with room cleared in the decap for the diodes
+# Antenna repair after detailed routing, with room cleared in the decap for the diodes, 20 um either
+# side of each gate as in the ECO rounds (flow/utx_top/eco_route.tcl). With 6 um, the detailed route
+# after the first antenna round (20 nets, 53 diodes) of the base flow on a3466c2 stopped in one
+# worker's set-up (FlexGCWorker init) for over 50 minutes at one core.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export ANTENNA_CLEARANCE = 6
+export ANTENNA_CLEARANCE = 20
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 

@@ -1,0 +1,46 @@
+Top on chan_route_11's views (top_route_14)
+===========================================
+
+The top's flow on the pre-equalizer of e63f1db and chan_route_11's views. It did not reach a final layout in this record, and the top is not signed off on this RTL.
+
+The failure at e63f1db
+----------------------
+
+``make signoff`` at commit e63f1db from a clean checkout builds the partition (as chan_route_11), lays the top out on its views with the flow settings of top_route_13, and fails the top's sign-off on these items, which ``signoff/pending`` does not hold:
+
+.. code-block:: text
+
+   utx_top:slack:setup/func/slow_1p08V_125C: -0.14319 ns (at least 0), s_axis_tvalid to _17737_/GATE; 2 of 8100 endpoints miss, by 0.2494 ns in all
+   utx_top:slack:setup/bist/slow_1p08V_125C: -0.14319 ns (at least 0), s_axis_tvalid to _17737_/GATE; 2 of 8100 endpoints miss, by 0.2494 ns in all
+   utx_top:record:excepted_endpoints: 2444, recorded as 2446 (within 0.02)
+   utx_top:record:power_mw: 197.09, recorded as 182.38 (within 3.65)
+   utx_top:record:setup_slack_ns: -0.14319, recorded as 0.2179 (within 0.15)
+
+The three ``record`` items compare with top_route_13's figures in ``runs/signoff.csv``, which only a recording run on a new top layout replaces. The worst endpoint is the ``GATE`` pin of a clock gate whose enable comes from ``s_axis_tvalid``. In the top's synthesis only the gates of the skid buffer's two slots in ``utx_ingress`` (39 registers each, enabled by ``s_axis_tvalid && s_axis_tready`` and the slot's write pointer) have such an enable, so the two endpoints are taken to be those two gates; the database of that run is not here to confirm it. The stream inputs' budget, 3.75 ns, counts from the registers' mean clock arrival, and a gate's clock pin leads its registers by the gate and the tree below it. The database of that run is not here, so the lead was not measured.
+
+Commit a3466c2 keeps a register enable on those 78 registers (``CLOCK_GATE_FREE_INPUTS = s_axis_*`` in ``flow/utx_top/config.mk``, used by ``flow/synth_utx.tcl``), and the partition's synthesis is unchanged.
+
+Flow at a3466c2
+---------------
+
+``make -o views -o chan top THREADS=12`` started at 05:46 UTC on 31 December at commit a3466c2, in a top build folder that started empty, on chan_route_11's views, beside the partition's sign-off runs.
+
+- Synthesis: "Registers with an enable from inputs s_axis_*, kept without a clock gate: 78", 106 clock gates in all; 12,789 cells at the top (5.57 mm2 with the macros and partitions; top_route_13: 12,651).
+- Clock tree: two gates lifted (``u_clocks.u_axil_gate`` with 364 registers, 0.552 ns late, and ``_18093_`` with 64, 0.160 ns late), 721 pad buffers, top registers from 3.602 to 4.203 ns at slow on placement parasitics, one pad on each partition tap, partitions' registers at 4.083 ns. The tree step's repair ended at setup 0.00 ns and hold +0.10 ns.
+- Global routing: no overflow; Metal2 25.6% used, Metal3 31.1%, TopMetal1 1.1%. Its repair found 74 setup and 114 hold endpoints and inserted one hold buffer.
+- On the global route's database, a session of its own in mode ``func`` at slow read the worst path from ``s_axis_tvalid`` at +0.112 ns, to ``u_ingress.slot_data[29]``'s D pin through the enable's buffers (data arrives 2.71 ns after the input delay; the register's clock arrives at 3.660 ns, the reference register's at 4.016 ns). The ECO rounds' setup repair had not run yet. The session:
+
+  .. code-block:: tcl
+
+     read_liberty (slow standard cells, queue SRAM, build/utx_chan/views/utx_chan_slow.lib)
+     read_db 5_1_grt.odb
+     set ::clock_tree_built 1
+     source constraints/utx_top.sdc            ;# SIGNOFF_MODE=func
+     set_propagated_clock [all_clocks]
+     source $platform/setRC.tcl
+     estimate_parasitics -global_routing
+     report_checks -from [get_ports s_axis_tvalid] -path_delay max
+
+- Detailed routing: 8953, 1715, 1466, 87, 46, 46, 6, 6, 3, 3, 3 and 0 violations in 1,710 s. The first antenna round (antenna clearance 6 um) found 20 nets and 23 pins over the rule, cleared 467 decap cells, inserted 53 diodes and refilled the gaps with 454 decap and filler cells. Its detailed route went 777, 141 and 91 violations, and then one worker of the third iteration stayed in its set-up (``FlexGCWorker`` init, at one core, with constant memory) from 06:45 to 07:37, when the run was stopped.
+
+``flow/utx_top/config.mk`` now sets ``ANTENNA_CLEARANCE = 20``, the clearance of the ECO rounds' antenna repair. ``make -o views -o chan top THREADS=12`` then ran again from 07:38 and redid the detailed route from the global route's database; the earlier stages do not read that setting.

@@ -8,21 +8,26 @@ Release 1.1 is commit 0193396. It is release 1.0 with one functional fix, made i
 
 ## Current state
 
-This commit is not a release. `rtl/` is release 1.0's RTL with five changes, and both levels were laid out anew from it:
+This commit is not a release. `rtl/` is release 1.0's RTL with five changes:
 
 - the `TIMING_OFFSET` write window of release 1.1 (row Q1), which release 1.1 made in metal only;
 - an S-CDMA frame with no burst keeps the fraction of the frame before it, so the last chips of a grant leave the shaping interpolator at their own burst's phase (row Q7, bench case `fraction`);
 - `dac_data` takes the FIFO read side's reset, so it goes to zero as soon as either reset asserts, and `dac_rst_n` reaches the FIFO's write side through a two-flop synchronizer on `clk` (`utx_sync2`), so that the FIFO flags that `IRQ_STATUS` samples are cleared on a clock edge (row Q8);
 - every S-CDMA frame is placed, grid and fraction, with the whole `TIMING_OFFSET` value of the channel's last S-CDMA release, and an S-CDMA burst is released only inside its fill frame on the grid in use (row Q9, bench case `grid`);
-- a chip whose period starts in the tick before a moved S-CDMA frame start is sent whole: the spreader holds it until the chip before it has read its buffer, and the pre-equalizer writes chips into a 25-entry line and runs its multiply-accumulates back to back until a late chip has caught up (row Q10, bench case `boundary`).
+- a chip whose period starts in the tick before a moved S-CDMA frame start is sent whole: the spreader holds it until the chip before it has read its buffer, and the pre-equalizer queues chips two deep, starts their multiply-accumulates at least 25 cycles apart until a late chip has caught up, and hands every output on 68 cycles after its chip (row Q10, bench case `boundary`).
 
 The bench checks for Q7, Q8, Q9 and Q10 each failed on the RTL before its fix and pass after it (`runs/fraction_reset_case.rst`, `runs/grid_case.rst`, `runs/boundary_case.rst`).
 
-The partition's layout is chan_route_10 (`runs/chan_route_10.rst`), built by `make views THREADS=12` in a build folder that started empty, with the Metal2 fill of commit b44338f (its first fill held 34.68% of Metal2, under the 35% minimum, and the fill, report and GDS steps ran again). `signoff run signoff/utx_chan.toml --release` gave SIGNOFF PASS with 31 checks at commit b44338f, among them bench 15 of 15 (the case `boundary` included), mutants, faults 9 of 9, drc, lvs and record. Setup is +0.347 ns at slow, hold +0.065 ns at fast, and power 39.05 mW (`runs/signoff.csv`). After routing the partition holds 55.3% of its core less the SRAMs and their halos, over the 52% of the specification (below).
+The top's synthesis keeps a register enable, not a clock gate, on the 78 registers of the AXI4-Stream skid buffer, whose enable comes from `s_axis_tvalid` through logic alone (`CLOCK_GATE_FREE_INPUTS`, `doc/plan.rst`, section Test). Every other group of four or more registers that share an enable is clock-gated.
 
-The top's layout is top_route_13 (`runs/top_route_13.rst`), built by `make -o views -o chan top THREADS=12` in a top build folder that started empty, on chan_route_10's views, with the three ECO rounds of `make top`; round 3, the clock step, gives the final layout. Sign-off's recording run passed its eight checks and wrote the top's figures into `runs/signoff.csv`: setup +0.218 ns at slow, hold +0.026 ns at fast, 182.39 mW with the partitions. `signoff run signoff/utx_top.toml --release` at commit 5731d80 gave SIGNOFF PASS with 32 checks, among them bench 16 of 16 (the case `boundary` included), mutants, faults 13 of 13, drc, lvs, levels (on chan_route_10's release run) and record (`runs/top_route_13_signoff.txt`). Both levels are therefore signed off by sign-off on this RTL. The design as a whole is not, because the project's own check `spares` fails (below, and in `signoff/pending`). The hand-off views (`make handoff`) have not been built from these layouts.
+The partition's layout is chan_route_11 (`runs/chan_route_11.rst`), built by `make views THREADS=12` from this RTL in a build folder that started empty. `signoff run signoff/utx_chan.toml --release` gave SIGNOFF PASS with 31 checks at commit a3466c2, among them bench 15 of 15 (the case `boundary` included), mutants, faults 9 of 9, drc, lvs and record. Setup is +0.414 ns at slow, hold +0.053 ns at fast, and power 42.80 mW (`runs/signoff.csv`). After routing the partition holds 52.2% of its core less the SRAMs and their halos, over the 52% of the specification (below).
 
-The project's own checks on these layouts (`make bench-extra`, then `bash scripts/checks/run_all.sh` with the top's recording run as its extracted layout) passed 9 of 10 (`runs/top_route_13_checks.txt`): xprop, the memory BIST on the synthesised and the final netlists, scan shift (11 of 11 top chains with 18,072 flops, 2 of 2 in the partition with 3,628), flat timing (setup +0.218 ns, hold +0.034 ns), clock tree (insertion 4.019 ns, skew 0.680 ns, no pin over 150 ps at the typical corner), decap, and `bench_case` with the case `boundary` (0 mismatches in 16,891 samples). `spares` fails: two spare groups at the top's south edge (near x = 1410 to 1438 um) lack cells, which leaves 125 top cells out of reach. The IR split, run alone on the release run's report, passed: 0.409% in all at peak power. `make bench-extra` passed.
+The top is not laid out on this commit, and it is not signed off here. Its last finished layout is top_route_13 (`runs/top_route_13.rst`), on the RTL of f7dadc3 and chan_route_10's views: release sign-off SIGNOFF PASS with 32 checks at commit 5731d80, own checks and README at 758cdd6. This commit does not build that layout again, because the partition's views, the top's synthesis and the antenna rounds' clearance have changed since. The top's rows of `runs/signoff.csv` are still top_route_13's, so the top's `record` check fails until a recording run on a new top layout writes them. On this RTL and partition (`runs/top_route_14.rst`):
+
+- `make signoff` at commit e63f1db, from a clean checkout, with clock gates on the skid buffer, fails the top's setup at slow by 0.143 ns, from `s_axis_tvalid` to the `GATE` pin of a slot's clock gate (2 of 8,100 endpoints, modes `func` and `bist`), and its `record` check on the figures of top_route_13 (power 197.09 mW against 182.38, setup slack, excepted endpoints 2,444 against 2,446);
+- with a register enable there (commit a3466c2), the top's flow read that path at +0.112 ns at slow on the global route's estimate, before the ECO rounds' repair. The detailed route after its first antenna round then stayed in one worker's set-up for 52 minutes and was stopped. The antenna rounds now clear the decap 20 um either side of each gate, as the ECO rounds do, and the top's flow ran again from its global route with that setting (`runs/top_route_14.rst` gives how far it got).
+
+The project's own checks have not run on this commit's layouts. `scripts/checks/utilization.py` fails on chan_route_11 (52.2%). The last full run of the own checks is top_route_13's (`runs/top_route_13_checks.txt`): 9 of 10 passed, with `spares` failing.
 
 CI's command (`.ci/run`) passed in a fresh clone with an empty `HOME` at commit 758cdd6, with the case `boundary`, in 759 s, while no other run used the machine.
 
@@ -30,36 +35,37 @@ Release 1.1's ECO is kept in `eco/offset/` and is used by neither the build nor 
 
 Still open:
 
-- `make release` has not run in a fresh clone on these commits. Both levels were built from empty build folders, in separate runs.
-- The partition is over its utilization target: 55.3% after routing (48.1% as placed) against 52%. The pre-equalizer's 25-entry chip line (550 scan flops and its 25-to-1 read) and its hold buffers added about 26,000 um2 of cells, and the outline, 3,657 um2 under the die limit, cannot grow. The layout routed with no violation and passed sign-off.
+- The top: no layout and no sign-off on this commit (above). `make signoff` at this commit fails at least the top's `record` check.
+- `make release` has not run in a fresh clone on these commits.
+- The partition is over its utilization target: 52.2% after routing (45.5% as placed) against 52%, 2,328 um2 over (`signoff/pending`). Logic and flip-flops take 436,880 um2 (43.7%); the flow adds the clock tree (49,560 um2), hold delay cells (15,219 um2), spare cells (10,923 um2), tie cells (6,692 um2) and repair buffers (3,150 um2). The outline, 3,657 um2 under the die limit, cannot grow. The layout routed with no violation and passed sign-off.
 - No run shows that `dac_rst_n` now clears the FIFO's write side on a clock edge (row Q8). A zero-delay simulation cannot tell the two forms apart.
 - A frame whose burst has another fraction than the frame before it re-phases the last chips of that frame, and so do back-to-back TDMA bursts with different fractions (`doc/interface.rst`, section Timebase and release). The model does the same, so no case fails on it.
 - The review's items P5 (thin hold margins), Q5 (partition hold at fast on a frame buffer's SRAM inputs) and Q6 (ECO rounds, partly fixed) stay open (`doc/design_review.rst`).
 - The partition's timing views are written with the SDC read in the same session as the model, which makes their clock-to-output arcs at slow 0.023 to 0.092 ns larger than a separate session gives (`runs/handoff_axil_arcs.rst`).
-- The partition's power in the workload fell from 43.28 mW (chan_route_9) to 39.05 mW with more cells; the cause was not looked for.
+- The partition's power in the workload was 43.28 mW in chan_route_9, 39.05 mW in chan_route_10 and is 42.80 mW in chan_route_11; the cause of the changes was not looked for.
 - Spare cells: two of the top's 61 spare groups are incomplete in top_route_13, so 125 top cells have no complete group within 150 um (`scripts/checks/spares.py`, listed in `signoff/pending`). Which step took the spare cells was not looked for. top_route_12 had every top cell within reach.
 - Mutant 6 of the top's draw (`utx_cic5.sv:138`) cannot be reached by any input, and the survivors listed in `doc/plan.rst` (section Mutants) survive for the reasons given there.
 
-The table gives the figures of the layouts chan_route_10 and top_route_13, which this commit builds.
+The table gives the partition's figures from chan_route_11, which this commit builds, and the top's from top_route_13, the last finished top layout, on the RTL of f7dadc3 and chan_route_10's views, which this commit does not build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 7.512 ns at slow, 1.08 V, 125 C, 5% OCV, 225 ps uncertainty | setup +0.347 ns (slow), hold +0.065 ns (fast), every mode and corner | chan_route_10 release sign-off |
-| Core clock, top | as above | setup +0.218 ns (slow), hold +0.026 ns (fast, shift mode; +0.080 ns in func), every mode and corner | top_route_13 recording and release sign-off |
-| Throughput | one chip every 26 cycles, 10 samples every 13 cycles | 26.0 and 13.0 (worst channel, sustained run) | testbench `+test=workload`, chan_route_10 and top_route_13 sign-off |
-| Testbench | self-checking, bit-exact against the reference model | 16 of 16 bench items pass at the top and 15 of 15 in the partition, the case `boundary` among them; coverage 99.7% of lines and 99.0% of branches at the top, 99.7% of lines and 99.3% of branches in the partition; mutants by the design's bench alone 26 of 30 and 19 of 20 at the top, 27 of 30 and 18 of 20 in the partition | chan_route_10 and top_route_13 release sign-off; `doc/plan.rst`, section Mutants |
-| Planted faults | every hazard of the design review caught | 13 of 13 at the top, 9 of 9 in the partition | chan_route_10 and top_route_13 release sign-off |
-| Partition utilization | 52% | miss: 55.3% of the core less SRAMs and hard halos after routing, fill and decap aside, 48.1% as placed (`scripts/check_floorplan.py`) | chan_route_10 |
-| Die | at most 1,280,000 um2 (partition) and 7,320,000 um2 (top), 1.5:1 and 2:1 | partition 922.56 x 1383.48 um (1,276,343 um2), top 3820.32 x 1910.16 um (7,297,422 um2); both goals pass in sign-off | chan_route_10 and top_route_13 release sign-off |
-| Partition clock | tree within 1.8 ns | latency 1.16 to 1.60 ns at slow, clock slew 56 ps at typical, port skew 0.126 ns at slow | chan_route_10 views and release sign-off |
-| Flat clock tree | insertion at most 5.1 ns, skew at most 0.7 ns, clock-tree pins at most 150 ps at typical | insertion 4.019 ns, skew 0.680 ns over 18,735 clock pins (slow); no pin over 150 ps at typical (worst 133 ps; worst 166 ps at slow, reported) | `scripts/checks/clock_tree.py` on top_route_13 |
-| Flat timing | setup and hold flat across both levels | setup +0.218 ns, hold +0.034 ns over func, shift and bist at slow and fast | `scripts/checks/flat_timing.py` on top_route_13 |
-| Static IR drop | 0.6% in the partition, 1.0% at the top, 1.6% in all | partition 0.170% (VDD) and 0.131% (VSS); top 0.24% (VDD) and 0.22% (VSS); 0.409% together (`scripts/checks/ir_split.py`) | chan_route_10 and top_route_13 release sign-off |
-| Spare cells | within 150 um of every cell | miss: 0 of 32,631 cells out of reach in the partition, 125 of 21,114 at the top and 125 of 151,638 flat, where two top groups lack cells | `scripts/checks/spares.py` on top_route_13 (listed in `signoff/pending`) |
-| Decap | in every row gap that fits one | partition: 0 of 10,304 gaps without decap; top: 0 of 9,061 | `scripts/checks/decap.py` on top_route_13 |
-| Memory BIST on the final netlists | all 16 SRAMs tested, a stuck bit caught in each kind | 5782 cycles (43.4 us), clean run passes; stuck bits in a queue, a frame buffer and a coefficient RAM caught | `scripts/checks/mbist_netlist.py` on top_route_13 |
-| Scan | 11 chains shift on the final netlist | 11 of 11 top chains (18,072 flops), 2 of 2 partition chains (3,628 flops) | `scripts/checks/scan_shift.py` on top_route_13 |
-| DRC, LVS, antennas | zero on the filled GDS, partitions and top | partition and top: DRC 0, LVS clean, antennas 0 | chan_route_10 and top_route_13 release sign-off |
+| Core clock, partition | 7.512 ns at slow, 1.08 V, 125 C, 5% OCV, 225 ps uncertainty | setup +0.414 ns (slow), hold +0.053 ns (fast), every mode and corner | chan_route_11 release sign-off |
+| Core clock, top | as above | top_route_13: setup +0.218 ns (slow), hold +0.026 ns (fast, shift mode; +0.080 ns in func), every mode and corner. Miss on the top built at e63f1db: setup -0.143 ns (slow, `s_axis_tvalid` to a clock gate's `GATE`) | top_route_13 recording and release sign-off; `make signoff` at e63f1db |
+| Throughput | one chip every 26 cycles, 10 samples every 13 cycles | 26.0 and 13.0 (worst channel, sustained run) | testbench `+test=workload`, chan_route_11 and top_route_13 sign-off |
+| Testbench | self-checking, bit-exact against the reference model | 16 of 16 bench items pass at the top and 15 of 15 in the partition, the case `boundary` among them; coverage 99.7% of lines and 99.0% of branches at the top, 99.7% of lines and 99.3% of branches in the partition; mutants by the design's bench alone 26 of 30 and 19 of 20 at the top, 27 of 30 and 18 of 20 in the partition | chan_route_11 and top_route_13 release sign-off; `doc/plan.rst`, section Mutants |
+| Planted faults | every hazard of the design review caught | 13 of 13 at the top, 9 of 9 in the partition | chan_route_11 and top_route_13 release sign-off |
+| Partition utilization | 52% | miss: 52.2% of the core less SRAMs and hard halos after routing, fill, decap and taps aside, 45.5% as placed (`scripts/checks/utilization.py`, `scripts/check_floorplan.py`) | chan_route_11 |
+| Die | at most 1,280,000 um2 (partition) and 7,320,000 um2 (top), 1.5:1 and 2:1 | partition 922.56 x 1383.48 um (1,276,343 um2), top 3820.32 x 1910.16 um (7,297,422 um2); both goals pass in sign-off | chan_route_11 and top_route_13 release sign-off |
+| Partition clock | tree within 1.8 ns | tree latency 1.576 ns at slow, clock slew 52 ps at typical, port skew 0.122 ns at slow | chan_route_11 release sign-off |
+| Flat clock tree | insertion at most 5.1 ns, skew at most 0.7 ns, clock-tree pins at most 150 ps at typical | insertion 4.019 ns, skew 0.680 ns over 18,735 clock pins (slow); no pin over 150 ps at typical (worst 133 ps; worst 166 ps at slow, reported) | `scripts/checks/clock_tree.py` on top_route_13 with chan_route_10 |
+| Flat timing | setup and hold flat across both levels | setup +0.218 ns, hold +0.034 ns over func, shift and bist at slow and fast | `scripts/checks/flat_timing.py` on top_route_13 with chan_route_10 |
+| Static IR drop | 0.6% in the partition, 1.0% at the top, 1.6% in all | partition 0.183% (chan_route_11); top 0.24% (VDD) and 0.22% (VSS) (top_route_13); 0.409% together on chan_route_10 and top_route_13 (`scripts/checks/ir_split.py`), not run on chan_route_11 | chan_route_11 and top_route_13 release sign-off |
+| Spare cells | within 150 um of every cell | miss: 0 of 32,631 cells out of reach in the partition, 125 of 21,114 at the top and 125 of 151,638 flat, where two top groups lack cells | `scripts/checks/spares.py` on top_route_13 with chan_route_10 (listed in `signoff/pending`) |
+| Decap | in every row gap that fits one | partition: 0 of 10,304 gaps without decap; top: 0 of 9,061 | `scripts/checks/decap.py` on top_route_13 with chan_route_10 |
+| Memory BIST on the final netlists | all 16 SRAMs tested, a stuck bit caught in each kind | 5782 cycles (43.4 us), clean run passes; stuck bits in a queue, a frame buffer and a coefficient RAM caught | `scripts/checks/mbist_netlist.py` on top_route_13 with chan_route_10 |
+| Scan | 11 chains shift on the final netlist | 11 of 11 top chains (18,072 flops), 2 of 2 partition chains (3,628 flops) | `scripts/checks/scan_shift.py` on top_route_13 with chan_route_10 |
+| DRC, LVS, antennas | zero on the filled GDS, partitions and top | partition and top: DRC 0, LVS clean, antennas 0 | chan_route_11 and top_route_13 release sign-off |
 
 ## RTL freeze
 
