@@ -44,3 +44,5 @@ Flow at a3466c2
 - Detailed routing: 8953, 1715, 1466, 87, 46, 46, 6, 6, 3, 3, 3 and 0 violations in 1,710 s. The first antenna round (antenna clearance 6 um) found 20 nets and 23 pins over the rule, cleared 467 decap cells, inserted 53 diodes and refilled the gaps with 454 decap and filler cells. Its detailed route went 777, 141 and 91 violations, and then one worker of the third iteration stayed in its set-up (``FlexGCWorker`` init, at one core, with constant memory) from 06:45 to 07:37, when the run was stopped.
 
 ``flow/utx_top/config.mk`` now sets ``ANTENNA_CLEARANCE = 20``, the clearance of the ECO rounds' antenna repair. ``make -o views -o chan top THREADS=12`` then ran again from 07:38 and redid the detailed route from the global route's database; the earlier stages do not read that setting.
+
+With 20 um, the first detailed route went as before (1,652 s, to 0 violations). Antenna round 0 found the same 20 nets, cleared 1,314 decap cells, inserted 53 diodes, and its route went 796, 127, 90, 3, 3, 1, 1 and 0 violations. Round 1 found 2 nets, inserted 4 diodes, and its route was at 193 violations in its second iteration at 10:08 UTC, when this record was written. The session's runs end with the session, so the base flow's fill, report and GDS steps, the three ECO rounds, the recording and release runs and the own checks on the top did not run on this commit.

@@ -25,7 +25,7 @@ The partition's layout is chan_route_11 (`runs/chan_route_11.rst`), built by `ma
 The top is not laid out on this commit, and it is not signed off here. Its last finished layout is top_route_13 (`runs/top_route_13.rst`), on the RTL of f7dadc3 and chan_route_10's views: release sign-off SIGNOFF PASS with 32 checks at commit 5731d80, own checks and README at 758cdd6. This commit does not build that layout again, because the partition's views, the top's synthesis and the antenna rounds' clearance have changed since. The top's rows of `runs/signoff.csv` are still top_route_13's, so the top's `record` check fails until a recording run on a new top layout writes them. On this RTL and partition (`runs/top_route_14.rst`):
 
 - `make signoff` at commit e63f1db, from a clean checkout, with clock gates on the skid buffer, fails the top's setup at slow by 0.143 ns, from `s_axis_tvalid` to the `GATE` pin of a slot's clock gate (2 of 8,100 endpoints, modes `func` and `bist`), and its `record` check on the figures of top_route_13 (power 197.09 mW against 182.38, setup slack, excepted endpoints 2,444 against 2,446);
-- with a register enable there (commit a3466c2), the top's flow read that path at +0.112 ns at slow on the global route's estimate, before the ECO rounds' repair. The detailed route after its first antenna round then stayed in one worker's set-up for 52 minutes and was stopped. The antenna rounds now clear the decap 20 um either side of each gate, as the ECO rounds do, and the top's flow ran again from its global route with that setting (`runs/top_route_14.rst` gives how far it got).
+- with a register enable there (commit a3466c2), the top's flow read that path at +0.112 ns at slow on the global route's estimate, before the ECO rounds' repair. The detailed route after its first antenna round then stayed in one worker's set-up for 52 minutes and was stopped. The antenna rounds now clear the decap 20 um either side of each gate, as the ECO rounds do, and the top's flow ran again from its global route with that setting: the first antenna round's route reached 0 violations, and the run was in the second round's route when this commit was made. No ECO round, top sign-off or own check of the top ran (`runs/top_route_14.rst`).
 
 The project's own checks have not run on this commit's layouts. `scripts/checks/utilization.py` fails on chan_route_11 (52.2%). The last full run of the own checks is top_route_13's (`runs/top_route_13_checks.txt`): 9 of 10 passed, with `spares` failing.
 
