@@ -437,8 +437,8 @@ This section gives the outcome wherever two requests can meet on one register, m
      - Never the same word. The reader reads only words that the SRAM holds, and the writer stops at 255 words. The SRAM has no conflict handling of its own.
      - Check ``utx_queue_checks`` at the SRAM ports, reached in every run.
    * - Pre-equalizer coefficient read against a host access
-     - The multiply-accumulate reads on 24 cycles of each 26-cycle slot. After two chips one tick apart at a moved S-CDMA frame boundary, it runs without a gap until the late chip has caught up, and a host access that waits at the end of one takes the next cycle before the next one starts. A host access waits for a free cycle, at most 24 cycles at the top rate, and is served in the next.
-     - Check ``utx_preeq_checks`` (at most 25 cycles from request to service). ``commit``, ``rates`` and ``workload`` reach 25 cycles. ``boundary`` reads 24 coefficients while the multiply-accumulates catch up on channel 1, and ten of them take the cycle between two.
+     - The multiply-accumulate reads on 24 cycles of each 26-cycle slot. Two multiply-accumulates start at least 25 cycles apart, and a host access that waits takes the free cycle after one. A host access waits for a free cycle, at most 24 cycles at the top rate, and is served in the next.
+     - Check ``utx_preeq_checks`` (at most 25 cycles from request to service). In the interface-check runs of the bench on the current RTL, the longest wait is 24 cycles in ``workload`` and ``resets+fraction+grid+boundary``, 23 in ``commit`` and under 20 in ``rates``, so none reaches 25.
    * - Shadow write, then a commit
      - A shadow write is acknowledged only once the RAM holds it, so a commit that follows it takes it along.
      - ``ports`` (24 shadow writes, a commit, then every ``ACTIVE`` word read back)
