@@ -316,5 +316,15 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 0
      - 31,702
      - 522,424
+   * - top_route_14
+     - utx_top
+     - ``make -o views -o chan top THREADS=12`` on a3466c2's top synthesis (register enables on the skid buffer) and chan_route_11's views: base routed with 0 violations and four antenna rounds to none in 3 h 14 min; ECO rounds not finished, no sign-off; ``s_axis_tvalid`` path +0.315 ns before the ECO rounds (top_route_14.rst)
+     - -0.447 (before ECO, scan-enable ``path delay`` group)
+     - not read
+     - -0.049 (before ECO)
+     - 0
+     - 0 (router)
+     - 12,789 (synthesised)
+     - 437,680
 
 Testbench runs that decided something are recorded beside the flow runs: ``offset_case.rst`` (the ``TIMING_OFFSET`` case on release 1.0 and on the fix of 59e12ad), ``fraction_reset_case.rst`` (the ``fraction`` case and the ``rst_n`` clear of ``dac_data`` on release 1.1's RTL and on the fixes) ``grid_case.rst`` (the S-CDMA frame offset cases ``grid`` and ``boundary``) and ``boundary_case.rst`` (the case ``boundary`` on the RTL before and after the fix of row Q10).

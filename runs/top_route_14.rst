@@ -45,4 +45,17 @@ Flow at a3466c2
 
 ``flow/utx_top/config.mk`` now sets ``ANTENNA_CLEARANCE = 20``, the clearance of the ECO rounds' antenna repair. ``make -o views -o chan top THREADS=12`` then ran again from 07:38 and redid the detailed route from the global route's database; the earlier stages do not read that setting.
 
-With 20 um, the first detailed route went as before (1,652 s, to 0 violations). Antenna round 0 found the same 20 nets, cleared 1,314 decap cells, inserted 53 diodes, and its route went 796, 127, 90, 3, 3, 1, 1 and 0 violations. Round 1 found 2 nets, inserted 4 diodes, and its route was at 193 violations in its second iteration at 10:08 UTC, when this record was written. The session's runs end with the session, so the base flow's fill, report and GDS steps, the three ECO rounds, the recording and release runs and the own checks on the top did not run on this commit.
+With 20 um, the first detailed route went as before (1,652 s, to 0 violations). Antenna round 0 found the same 20 nets, cleared 1,314 decap cells, inserted 53 diodes, and its route went 796, 127, 90, 3, 3, 1, 1 and 0 violations. Round 1 found 2 nets, inserted 4 diodes, and its route was at 193 violations in its second iteration at 10:08 UTC, when that session's runs ended with it.
+
+Base flow from the global route, 31 December from 11:42 UTC
+-----------------------------------------------------------
+
+``make -o views -o chan top THREADS=12`` ran again from 11:42 UTC in the same build folder, whose stages up to the global route had been saved by the run above. The checkout was new, so its files' dates were set back to before those stages; their inputs' content is that of a3466c2, and the antenna clearance (20 um) is read only after the detailed route.
+
+- Detailed routing and antenna rounds (``5_2_route``, 3 h 14 min): the route went 8953, 1715, 1466, 87, 46, 46, 6, 6, 3, 3, 3 and 0 violations, as in both runs above. Round 0: 20 nets, 1,314 decap cells cleared, 53 diodes, route 796, 127, 90, 3, 3, 1, 1, 0. Round 1: 2 nets, 167 cleared, 4 diodes, route 193, 84, 87, 0. Round 2: 2 nets, 158 cleared, 5 diodes, route 192, 19, 15, 0. Round 3: no violations. Every violation count matches the run before, so the route repeats exactly at 12 threads.
+- Where the time went: in round 0's third iteration one worker ran alone at one core from 12:23 UTC until after 13:30 UTC, first in its set-up (``FlexGCWorker`` init, ``initNet_pins_polygonCorners_helper``) and then in its maze search (``FlexGridGraph::search``), read from its stack three times; the other eleven threads waited. Round 1's third iteration did the same from 14:03 until after 14:36. The run with 6 um was stopped 52 minutes into such a worker, so that it hung was never shown. Which region that worker routes was not found.
+- Fill, report and GDS ended at 15:00: 112,652 instances with 90,258 fill and decap cells, 789 antenna diodes, 106 clock gates.
+- The first ECO round's extraction read, at slow before any repair, setup -0.447 ns (the scan enable's ``path delay`` group, ``SCE`` pins of clock gates), -0.22 ns in ``core_clk`` (``u_scheduler.g_channel[1].reads_left[9]``) and hold -0.049 ns. Its setup repair brought setup to +0.162 ns, and its hold repair hold to +0.120 ns with setup +1.964 ns in ``func`` (``eco.rpt``); it then routed 923 nets again.
+- The stream input path, in a session of its own on the base layout's ``6_final.odb`` with the first round's extracted parasitics at slow (``before_slow.spef``), mode ``func``: ``s_axis_tvalid`` to ``u_ingress.slot_data[47]``'s D pin, +0.315 ns. The input delay (3.75 ns) starts at 4.203 ns of clock network delay, and the register's clock arrives at 3.766 ns. The five worst endpoints from the ``s_axis`` inputs are all ``slot_data`` registers, from +0.315 to +0.40 ns; no clock gate's ``GATE`` pin is among them.
+
+``runs/top_route_14_base.png`` is the base layout's merged GDS (``scripts/layout_picture.py``, fill and the metals above Metal4 hidden).

@@ -149,9 +149,11 @@ export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/decap.tcl
 
 # Antenna repair after detailed routing, with room cleared in the decap for the diodes, 20 um either
-# side of each gate as in the ECO rounds (flow/utx_top/eco_route.tcl). With 6 um, the detailed route
-# after the first antenna round (20 nets, 53 diodes) of the base flow on a3466c2 stopped in one
-# worker's set-up (FlexGCWorker init) for over 50 minutes at one core.
+# side of each gate as in the ECO rounds (flow/utx_top/eco_route.tcl). The detailed route behind an
+# antenna round can leave one worker of an iteration running alone at one core for over an hour, in
+# its set-up (FlexGCWorker init) and then in its maze search: top_route_14 with 6 um (stopped after
+# 52 minutes) and with 20 um (the third iteration of round 0 over an hour, of round 1 over half an
+# hour; the route and its four rounds ended after 3 h 14 min).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ANTENNA_CLEARANCE = 20
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
