@@ -318,7 +318,7 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 522,424
    * - top_route_14
      - utx_top
-     - ``make -o views -o chan top THREADS=12`` on a3466c2's top synthesis (register enables on the skid buffer) and chan_route_11's views: base routed with 0 violations and four antenna rounds to none in 3 h 14 min; ECO rounds not finished, no sign-off; ``s_axis_tvalid`` path +0.315 ns before the ECO rounds (top_route_14.rst)
+     - ``make -o views -o chan top THREADS=12`` on a3466c2's top synthesis (register enables on the skid buffer) and chan_route_11's views: base routed with 0 violations and four antenna rounds to none in 3 h 14 min; first ECO round not finished (in its third antenna round at landing), no sign-off; ``s_axis_tvalid`` path +0.315 ns before the ECO rounds (top_route_14.rst)
      - -0.447 (before ECO, scan-enable ``path delay`` group)
      - not read
      - -0.049 (before ECO)

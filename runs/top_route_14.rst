@@ -59,3 +59,8 @@ Base flow from the global route, 31 December from 11:42 UTC
 - The stream input path, in a session of its own on the base layout's ``6_final.odb`` with the first round's extracted parasitics at slow (``before_slow.spef``), mode ``func``: ``s_axis_tvalid`` to ``u_ingress.slot_data[47]``'s D pin, +0.315 ns. The input delay (3.75 ns) starts at 4.203 ns of clock network delay, and the register's clock arrives at 3.766 ns. The five worst endpoints from the ``s_axis`` inputs are all ``slot_data`` registers, from +0.315 to +0.40 ns; no clock gate's ``GATE`` pin is among them.
 
 ``runs/top_route_14_base.png`` is the base layout's merged GDS (``scripts/layout_picture.py``, fill and the metals above Metal4 hidden).
+
+First ECO round, 31 December from 15:01 UTC
+-------------------------------------------
+
+The first ECO round's route (``flow/utx_top/eco_route.tcl``) of the 923 nets went 3117, 848, 801, 3 and 0 violations. Its antenna round 0 found 19 nets, cleared 853 decap cells and inserted 61 diodes, and its route went 699, 37, 24 and 0. Round 1: 2 nets, 64 cleared, 6 diodes, route 422, 70, 65 and 0. Round 2: 2 nets, 66 cleared, 4 diodes; its route was running at 16:36 UTC, when the session had to land. The round's report, GDS and fix stage, rounds 2 and 3, the recording and release runs and the own checks on the top did not run, and no ECO round's result is saved. The base layout is saved in the build folder, and ``make top`` goes on from the first ECO round.

@@ -25,7 +25,7 @@ The partition's layout is chan_route_11 (`runs/chan_route_11.rst`), built by `ma
 The top is not signed off on this commit. Its last signed-off layout is top_route_13 (`runs/top_route_13.rst`), on the RTL of f7dadc3 and chan_route_10's views: release sign-off SIGNOFF PASS with 32 checks at commit 5731d80, own checks and README at 758cdd6. This commit does not build that layout again, because the partition's views, the top's synthesis and the antenna rounds' clearance have changed since. The top's rows of `runs/signoff.csv` are still top_route_13's, so the top's `record` check fails until a recording run on a new top layout writes them. On this RTL and partition (`runs/top_route_14.rst`):
 
 - `make signoff` at commit e63f1db, from a clean checkout, with clock gates on the skid buffer, fails the top's setup at slow by 0.143 ns, from `s_axis_tvalid` to the `GATE` pin of a slot's clock gate (2 of 8,100 endpoints, modes `func` and `bist`), and its `record` check on the figures of top_route_13 (power 197.09 mW against 182.38, setup slack, excepted endpoints 2,444 against 2,446);
-- with a register enable there (commit a3466c2), the top's base flow, top_route_14, routed to 0 violations and its antenna rounds to none. On its extracted parasitics at slow, before the ECO rounds, the worst path from `s_axis_tvalid` reads +0.315 ns, to a skid-buffer register's D pin, with no clock gate on it. The first ECO round read setup +1.964 ns and hold +0.120 ns in `func` after its repair, before its route (its own report); the ECO rounds were running when this commit was made. No top sign-off, recording run or own check of the top ran on this commit;
+- with a register enable there (commit a3466c2), the top's base flow, top_route_14, routed to 0 violations and its antenna rounds to none. On its extracted parasitics at slow, before the ECO rounds, the worst path from `s_axis_tvalid` reads +0.315 ns, to a skid-buffer register's D pin, with no clock gate on it. The first ECO round read setup +1.964 ns and hold +0.120 ns in `func` after its repair, before its route (its own report); the first ECO round was in its third antenna round when this commit was made, and no round has finished. No top sign-off, recording run or own check of the top ran on this commit;
 - the base flow's detailed route and antenna rounds took 3 h 14 min, most of it in two iterations where one worker ran alone at one core, for over an hour in antenna round 0 and over half an hour in round 1, while the other threads waited. Which region it routes was not found.
 
 The project's own checks have not run on this commit's layouts. `scripts/checks/utilization.py` fails on chan_route_11 (52.2%). The last full run of the own checks is top_route_13's (`runs/top_route_13_checks.txt`): 9 of 10 passed, with `spares` failing.
