@@ -1,7 +1,7 @@
 Top on chan_route_11's views (top_route_14)
 ===========================================
 
-The top's flow on the pre-equalizer of e63f1db and chan_route_11's views. It did not reach a final layout in this record, and the top is not signed off on this RTL.
+The top's flow on the pre-equalizer of e63f1db and chan_route_11's views. It did not reach a final layout.
 
 The failure at e63f1db
 ----------------------
@@ -63,4 +63,4 @@ Base flow from the global route, 31 December from 11:42 UTC
 First ECO round, 31 December from 15:01 UTC
 -------------------------------------------
 
-The first ECO round's route (``flow/utx_top/eco_route.tcl``) of the 923 nets went 3117, 848, 801, 3 and 0 violations. Its antenna round 0 found 19 nets, cleared 853 decap cells and inserted 61 diodes, and its route went 699, 37, 24 and 0. Round 1: 2 nets, 64 cleared, 6 diodes, route 422, 70, 65 and 0. Round 2: 2 nets, 66 cleared, 4 diodes; its route was running at 16:36 UTC, when the session had to land. The round's report, GDS and fix stage, rounds 2 and 3, the recording and release runs and the own checks on the top did not run, and no ECO round's result is saved. The base layout is saved in the build folder, and ``make top`` goes on from the first ECO round.
+The first ECO round's route (``flow/utx_top/eco_route.tcl``) of the 923 nets went 3117, 848, 801, 3 and 0 violations. Its antenna round 0 found 19 nets, cleared 853 decap cells and inserted 61 diodes, and its route went 699, 37, 24 and 0. Round 1: 2 nets, 64 cleared, 6 diodes, route 422, 70, 65 and 0. Round 2: 2 nets, 66 cleared, 4 diodes; its route was running at 16:36 UTC, when the session had to land. The round's report, GDS and fix stage, rounds 2 and 3, the recording and release runs and the own checks on the top did not run, and no ECO round's result is saved. The build folder with the base layout did not outlast the machine it was on, and top_route_15 (``runs/top_route_15.rst``) builds the top again from synthesis.

@@ -144,6 +144,11 @@ export CLOCK_REBALANCE_ROUNDS = 1
 export CLOCK_REBALANCE_LATE = 0.15
 export CLOCK_REBALANCE_EARLY = 0.2
 
+# Diodes beside the far gates of long nets, on the global route (antennas_grt.tcl)
+export LONG_NET_DIODE_SPAN = 300
+export LONG_NET_DIODE_REACH = 150
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antennas_grt.tcl
+
 # Decap before detailed routing, plain filler after
 export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/decap.tcl

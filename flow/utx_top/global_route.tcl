@@ -18,11 +18,7 @@ set_global_routing_layer_adjustment TopMetal1 0.5
 # each top-level gate that an output drives, covers both sides.
 set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
-set diode [[ord::get_db] findMaster $::env(PARTITION_DIODE_CELL)]
-set diode_pin [lindex [lmap mterm [$diode getMTerms] {
-  if {[$mterm getSigType] ne "SIGNAL"} continue
-  $mterm getName
-}] 0]
+source [file join [file dirname [info script]] diode_cell.tcl]
 
 # Add a diode centred near x y on a net
 proc edge_diode {block master pin name net x y um} {
