@@ -3,6 +3,10 @@ Top on chan_route_11's views, with diodes on long nets (top_route_15)
 
 The top's flow on the RTL of e63f1db, a3466c2's top synthesis (register enables on the skid buffer) and chan_route_11's views, in a build folder that started empty on 1 January. Times are UTC.
 
+Pictures of round 3's final layout: ``top_route_15_layout.png`` (the merged GDS, ``scripts/layout_picture.py``), ``top_route_15_routed.png`` and ``top_route_15_clock.png`` (``flow/utx_top/pictures.tcl``).
+
+.. image:: top_route_15_layout.png
+
 Partition
 ---------
 
@@ -24,3 +28,49 @@ Diodes on long nets
 - Detailed routing (from 08:47): 9086, 1651, 1523, 133, 27, 21, 21, 1, 1 and 0 violations. Antenna round 0 found 6 nets, cleared 249 decap cells, inserted 6 diodes, and its route went 88, 9, 2 and 0 violations; round 1 found none. The route stage ended at 09:24.
 - Fill, report and GDS ended at 09:29: 114,167 instances with 89,138 fill and decap cells, 3,424 antenna diodes (676 at the partitions' edges, 51 from the flow's repair, 2,691 on long nets, 6 from the antenna round) and 106 clock gates.
 - The stream input path, in a session of its own on the base layout's ``6_final.odb`` with the first ECO round's extracted parasitics at slow (``before_slow.spef``), mode ``func``: ``s_axis_tvalid`` to ``u_ingress.slot_data[18]``'s D pin, +0.14 ns (top_route_14's base: +0.315 ns). A 1x repeater on the path, ``place9504``, drives 0.09 pF with a 0.56 ns slew. The five worst endpoints from the ``s_axis`` inputs are all skid-buffer registers, from +0.14 to +0.26 ns.
+
+ECO rounds
+----------
+
+From ``reports/eco*/eco.rpt`` (flow mode unless ``func`` is named), with each round's detailed route from its ``eco_route.log``:
+
+.. code-block:: text
+
+   round 1 (09:29 to 10:21)
+   routed, extracted: setup -1.597 ns, hold -0.084 ns, 21 slew and 7 capacitance misses
+   after setup repair: setup 0.156 ns, hold -0.084 ns, 0 slew and 1 capacitance misses
+   after func hold repair: setup 1.994 ns, hold 0.120 ns, 0 slew and 0 capacitance misses
+   nets to route again: 1410
+   route 6561, 1252, 1126, 28, 11, 5, 5, 0; antenna round 0: 11 nets, 18 diodes, route to 0; round 1: none
+   after the ECO, extracted, slow corner, func mode: setup -0.778 ns, hold 0.198 ns, 0 slew and 0 capacitance misses
+   after the ECO, extracted, fast corner, func mode: setup 1.837 ns, hold 0.101 ns, 0 slew and 0 capacitance misses
+
+   round 2 (10:21 to 11:00)
+   routed, extracted: setup -0.835 ns, hold 0.198 ns, 0 slew and 0 capacitance misses
+   after setup repair: setup 0.180 ns, hold 0.198 ns, 0 slew and 0 capacitance misses
+   after func hold repair: setup 2.245 ns, hold 0.101 ns, 0 slew and 0 capacitance misses
+   nets to route again: 59
+   route 946, 357, 335, 0; antenna round 0: 4 nets, 9 diodes, route to 0; round 1: none
+   after the ECO, extracted, slow corner, func mode: setup 0.195 ns, hold 0.204 ns, 0 slew and 0 capacitance misses
+   after the ECO, extracted, fast corner, func mode: setup 2.246 ns, hold 0.102 ns, 0 slew and 0 capacitance misses
+
+   round 3 (11:03 to 11:47)
+   routed, extracted: setup -0.502 ns, hold 0.204 ns, 0 slew and 0 capacitance misses
+   clock slew: 34 repeaters, 43 pads taken out behind them, 3 drivers sized up, 3 buffers moved, 0 nets on wide wires
+   after setup repair: setup 0.195 ns, hold 0.049 ns, 0 slew and 0 capacitance misses
+   after func hold repair: setup 2.301 ns, hold 0.050 ns, 0 slew and 0 capacitance misses
+   nets to route again: 412
+   route 1808, 399, 354, 6, 6, 3, 3, 2, 2, 0; antenna round 0: 1 net, 1 diode, route 95, 3, 3, 0; round 1: none
+   after the ECO, extracted, slow corner, func mode: setup 0.185 ns, hold 0.249 ns, 0 slew and 0 capacitance misses
+   after the ECO, extracted, fast corner, func mode: setup 2.251 ns, hold 0.060 ns, 0 slew and 0 capacitance misses
+
+``make top`` began at 07:34 and ended at 11:47; in that time it was stopped once in the first attempt's detailed route (08:30) and started twice again from the global route (08:31, which stopped on ``ODB-0373`` at 08:38, and 08:39). From the last start, the base flow took 50 minutes and the three ECO rounds with their fix stages 2 h 18 min. Round 3's flow-mode setup, -0.222 ns at slow, is on ``SCE`` pins in the ``scan_en`` bound.
+
+Before round 1 the worst setup endpoints were the ``SCE`` pins of clock gates in the flow mode's 6.0 ns bound on ``scan_en`` (the ``path delay`` group, -1.60 ns), which the sign-off modes do not have: each of them holds ``scan_en`` constant by case analysis (``constraints/utx_top.sdc``). In ``core_clk`` the worst was ``_18112_/GATE`` at -0.32 ns.
+
+Round 1 left ``func`` setup at -0.778 ns, on the skid buffer's ``slot_data`` registers. In a session of its own on round 1's layout and extraction (slow, ``func``), ``s_axis_tvalid`` reached ``u_ingress.slot_data[9]``'s D pin at -0.84 ns through ``hold13599``, a ``sg13g2_dlygate4sd3_1`` (0.99 ns at slow) that the round's hold repair had put between the port and its input buffer, and through the 1x repeater ``place9502`` (0.86 ns, 0.96 ns slew). At fast in ``func`` the hold path that it serves, ``s_axis_tvalid`` to ``u_ingress.slot_count[1]``, read +0.40 ns with the delay cell's 0.34 ns: the hold repair works at the fast corner alone and kept a margin of 0.12 ns. Round 2's setup repair resized 26 cells, among them ``hold13599`` to ``sg13g2_buf_8`` and ``place9502`` to ``sg13g2_buf_2``, and left ``func`` setup at +0.195 ns once routed (worst endpoint ``u_scheduler.g_channel[1].reads_left[9]``). The flow mode's -0.502 ns after round 2 is again the ``scan_en`` bound. The fix stages of the three rounds found nothing to mend: no filler over decap and no net without a wire or in pieces (22,143, 22,152 and 22,309 routed nets).
+
+Sign-off
+--------
+
+``make -j2 release-top release-top-record THREADS=12`` started at 11:48 at commit 3da3a44 with this record's edits in the working tree and ``signoff/pending`` emptied there; it was running when this record was committed.

@@ -158,7 +158,8 @@ export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/decap.tcl
 # antenna round can leave one worker of an iteration running alone at one core for over an hour, in
 # its set-up (FlexGCWorker init) and then in its maze search: top_route_14 with 6 um (stopped after
 # 52 minutes) and with 20 um (the third iteration of round 0 over an hour, of round 1 over half an
-# hour; the route and its four rounds ended after 3 h 14 min).
+# hour; the route and its four rounds ended after 3 h 14 min). With the diodes on long nets (above),
+# top_route_15's base had one round, on 6 nets, and its route took about 10 minutes.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ANTENNA_CLEARANCE = 20
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl

@@ -22,11 +22,7 @@ The top's synthesis keeps a register enable, not a clock gate, on the 78 registe
 
 The partition's layout is chan_route_11 (`runs/chan_route_11.rst`), built by `make views THREADS=12` from this RTL in a build folder that started empty. `signoff run signoff/utx_chan.toml --release` gave SIGNOFF PASS with 31 checks at commit a3466c2, among them bench 15 of 15 (the case `boundary` included), mutants, faults 9 of 9, drc, lvs and record. Setup is +0.414 ns at slow, hold +0.053 ns at fast, and power 42.80 mW (`runs/signoff.csv`). After routing the partition holds 52.2% of its core less the SRAMs and their halos, over the 52% of the specification (below).
 
-The top is not signed off on this commit. Its last signed-off layout is top_route_13 (`runs/top_route_13.rst`), on the RTL of f7dadc3 and chan_route_10's views: release sign-off SIGNOFF PASS with 32 checks at commit 5731d80, own checks and README at 758cdd6. This commit does not build that layout again, because the partition's views, the top's synthesis and the antenna rounds' clearance have changed since. The top's rows of `runs/signoff.csv` are still top_route_13's, so the top's `record` check fails until a recording run on a new top layout writes them. On this RTL and partition (`runs/top_route_14.rst`):
-
-- `make signoff` at commit e63f1db, from a clean checkout, with clock gates on the skid buffer, fails the top's setup at slow by 0.143 ns, from `s_axis_tvalid` to the `GATE` pin of a slot's clock gate (2 of 8,100 endpoints, modes `func` and `bist`), and its `record` check on the figures of top_route_13 (power 197.09 mW against 182.38, setup slack, excepted endpoints 2,444 against 2,446);
-- with a register enable there (commit a3466c2), the top's base flow, top_route_14, routed to 0 violations and its antenna rounds to none. On its extracted parasitics at slow, before the ECO rounds, the worst path from `s_axis_tvalid` reads +0.315 ns, to a skid-buffer register's D pin, with no clock gate on it. The first ECO round read setup +1.964 ns and hold +0.120 ns in `func` after its repair, before its route (its own report); the first ECO round was in its third antenna round when this commit was made, and no round has finished. No top sign-off, recording run or own check of the top ran on this commit;
-- the base flow's detailed route and antenna rounds took 3 h 14 min, most of it in two iterations where one worker ran alone at one core, for over an hour in antenna round 0 and over half an hour in round 1, while the other threads waited. Which region it routes was not found.
+The top's layout is top_route_15 (`runs/top_route_15.rst`), built by `make -o views -o chan top THREADS=12` from this RTL and chan_route_11's views in a build folder that started empty, with three ECO rounds. Round 3's own report reads setup +0.185 ns at slow and hold +0.060 ns at fast. Before the detailed route the top's flow puts a diode beside each gate more than 150 um from its driver on every net whose pins span more than 300 um (`flow/utx_top/antennas_grt.tcl`; 2,691 diodes on 1,346 nets), because the global route's antenna check does not see the nets on which the detailed route later breaks the rule; the base flow then needed one antenna round, on 6 nets, where it had needed four, one of them over an hour long. The top's release sign-off and recording run on top_route_15 were running when this commit was made, so the top is not signed off on this commit, and its rows of `runs/signoff.csv` are still top_route_13's, which the top's `record` check compares with. The last top layout with a release sign-off is top_route_13 (`runs/top_route_13.rst`), on the RTL of f7dadc3 and chan_route_10's views: SIGNOFF PASS with 32 checks at commit 5731d80, own checks and README at 758cdd6.
 
 The project's own checks have not run on this commit's layouts. `scripts/checks/utilization.py` fails on chan_route_11 (52.2%). The last full run of the own checks is top_route_13's (`runs/top_route_13_checks.txt`): 9 of 10 passed, with `spares` failing.
 
@@ -36,7 +32,7 @@ Release 1.1's ECO is kept in `eco/offset/` and is used by neither the build nor 
 
 Still open:
 
-- The top: no sign-off on this commit (above). `make signoff` at this commit fails at least the top's `record` check until a new top layout is recorded, and `make top` takes over five hours on this machine.
+- The top: no sign-off on this commit (above). `make signoff` at this commit fails at least the top's `record` check until top_route_15's recording run lands.
 - `make release` has not run in a fresh clone on these commits.
 - The partition is over its utilization target: 52.2% after routing (45.5% as placed) against 52%, 2,328 um2 over (`signoff/pending`). Logic and flip-flops take 436,880 um2 (43.7%); the flow adds the clock tree (49,560 um2), hold delay cells (15,219 um2), spare cells (10,923 um2), tie cells (6,692 um2) and repair buffers (3,150 um2). The outline, 3,657 um2 under the die limit, cannot grow. The layout routed with no violation and passed sign-off.
 - No run shows that `dac_rst_n` now clears the FIFO's write side on a clock edge (row Q8). A zero-delay simulation cannot tell the two forms apart.
@@ -52,7 +48,7 @@ The table gives the partition's figures from chan_route_11, which this commit bu
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 7.512 ns at slow, 1.08 V, 125 C, 5% OCV, 225 ps uncertainty | setup +0.414 ns (slow), hold +0.053 ns (fast), every mode and corner | chan_route_11 release sign-off |
-| Core clock, top | as above | top_route_13: setup +0.218 ns (slow), hold +0.026 ns (fast, shift mode; +0.080 ns in func), every mode and corner. Miss on the top built at e63f1db: setup -0.143 ns (slow, `s_axis_tvalid` to a clock gate's `GATE`); that input reads +0.315 ns on top_route_14's base layout before its ECO rounds, not signed off | top_route_13 recording and release sign-off; `make signoff` at e63f1db; top_route_14 |
+| Core clock, top | as above | top_route_13: setup +0.218 ns (slow), hold +0.026 ns (fast, shift mode; +0.080 ns in func), every mode and corner. top_route_15, round 3's own report: setup +0.185 ns (slow, func), hold +0.060 ns (fast), not signed off | top_route_13 recording and release sign-off; top_route_15 |
 | Throughput | one chip every 26 cycles, 10 samples every 13 cycles | 26.0 and 13.0 (worst channel, sustained run) | testbench `+test=workload`, chan_route_11 and top_route_13 sign-off |
 | Testbench | self-checking, bit-exact against the reference model | 16 of 16 bench items pass at the top and 15 of 15 in the partition, the case `boundary` among them; coverage 99.7% of lines and 99.0% of branches at the top, 99.7% of lines and 99.3% of branches in the partition; mutants by the design's bench alone 26 of 30 and 19 of 20 at the top, 27 of 30 and 18 of 20 in the partition | chan_route_11 and top_route_13 release sign-off; `doc/plan.rst`, section Mutants |
 | Planted faults | every hazard of the design review caught | 13 of 13 at the top, 9 of 9 in the partition | chan_route_11 and top_route_13 release sign-off |
