@@ -203,7 +203,7 @@ Mutant 12 of the top's draw takes a write with strobes 1110 as complete. The run
 
 Release 1.1's scores came from ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/strobe_mutants`` and the same for ``signoff/utx_chan.toml`` with ``--out build/signoff/strobe_mutants_chan``. Both draws are sign-off's own, with no ``--seed``. Both hold the same 50 mutants as in the runs mutants_top and mutants_chan, and the partition's verdicts did not change. Between those runs and these, the ``TIMING_OFFSET`` write window in ``utx_scheduler`` became a register, which moved that file's mutants in the top's draw down by three lines and added none.
 
-The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The rows below are those of the last release runs, by the design's bench alone: at the top top_route_13's, on the RTL of f7dadc3 (``runs/top_route_13.rst``), and in the partition chan_route_11's, on this RTL (``runs/chan_route_11.rst``); the extra bench was not run on these draws. At the top the survivors are 6, 7, 19 and 30 over all modules and 101 in control logic, and in the partition 16, 20 and 25 over all modules and 98 and 106 in control logic.
+The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The rows below are those of the last release runs, by the design's bench alone: at the top top_route_15's (``runs/top_route_15.rst``) and in the partition chan_route_11's (``runs/chan_route_11.rst``), both on this RTL; the extra bench was not run on these draws. At the top the survivors are 6, 7, 19 and 30 over all modules and 101 in control logic, and in the partition 16, 20 and 25 over all modules and 98 and 106 in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -213,12 +213,12 @@ The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make be
      - All benches
      - Design's bench alone
      - Bar
-   * - Top (top_route_13)
+   * - Top (top_route_15)
      - 30 over all modules
      - not run (27 of 30 on release 1.1's RTL)
      - 26 of 30 (86.7%)
      - 85%
-   * - Top (top_route_13)
+   * - Top (top_route_15)
      - 20 in control logic
      - not run (20 of 20 on release 1.1's RTL)
      - 19 of 20 (95%)

@@ -328,13 +328,13 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 437,680
    * - top_route_15
      - utx_top
-     - ``make -o views -o chan top THREADS=12`` in an empty build folder, on the same synthesis and views as top_route_14, with diodes beside the far gates of long nets on the global route (2,691 on 1,346 nets): base routed with 0 violations and one antenna round (6 nets) in 37 minutes, three ECO rounds (top_route_15.rst)
-     - +0.185 (round 3's own report)
-     - not read
-     - +0.060 (round 3's own report, flow mode)
+     - ``make -o views -o chan top THREADS=12`` in an empty build folder, on the same synthesis and views as top_route_14, with diodes beside the far gates of long nets on the global route (2,691 on 1,346 nets): base routed with 0 violations and one antenna round (6 nets) in 37 minutes, three ECO rounds; ``signoff run --release`` SIGNOFF PASS, 32 checks; own checks ``clock_tree``, ``flat_timing`` and ``spares`` fail (top_route_15.rst)
+     - +0.185
      - 0
-     - 0 (router)
-     - 12,789 (synthesised)
-     - not read
+     - +0.019 (shift)
+     - 0
+     - 0
+     - 12,781 (synthesised)
+     - 468,184
 
 Testbench runs that decided something are recorded beside the flow runs: ``offset_case.rst`` (the ``TIMING_OFFSET`` case on release 1.0 and on the fix of 59e12ad), ``fraction_reset_case.rst`` (the ``fraction`` case and the ``rst_n`` clear of ``dac_data`` on release 1.1's RTL and on the fixes) ``grid_case.rst`` (the S-CDMA frame offset cases ``grid`` and ``boundary``) and ``boundary_case.rst`` (the case ``boundary`` on the RTL before and after the fix of row Q10).

@@ -73,4 +73,20 @@ Round 1 left ``func`` setup at -0.778 ns, on the skid buffer's ``slot_data`` reg
 Sign-off
 --------
 
-``make -j2 release-top release-top-record THREADS=12`` started at 11:48 at commit 3da3a44 with this record's edits in the working tree and ``signoff/pending`` emptied there; it was running when this record was committed.
+``make -j2 release-top release-top-record THREADS=12`` started at 11:48 at commit 3da3a44, with the edits of c73d454 in the working tree and ``signoff/pending`` emptied there.
+
+- The recording run (``--record --only bench,size,placement,routing,power,slack,constrained,exceptions``) passed its eight checks and wrote the top's figures into ``runs/signoff.csv``: setup +0.185 ns at slow (func and bist, ``u_mbist.expect_d2`` to ``u_mbist.queue_fail[2]``), hold +0.019 ns at fast (shift mode, ``scan_in[9]`` to ``u_scheduler.select_ticks[2]``'s ``SCD`` pin; +0.060 ns in func and bist, ``u_regs.config_data[9]`` to ``u_regs.cfg_wdata[9]``), 199.02 mW with the partitions (top_route_13: 182.39 mW), cell area 468,184 um2, wire length 2,119,130 um, 2,582 excepted endpoints.
+- The release run (``signoff run signoff/utx_top.toml --release -j 8``) ended at 12:56 with SIGNOFF PASS and 32 checks, ``frozen`` and ``rebuilt`` not applicable: among them bench 16 of 16, coverage (99.72% of lines, 98.98% of branches), mutants (26 of 30 and 19 of 20, survivors 6, 7, 19, 30 and 101, as in top_route_13), gatesim, equiv, rtl, crossings 9 of 9, antenna, slack 60 of 60, clocks, electrical, drc (3,716 s), lvs, ir (0.275% on VDD, 0.244% on VSS), levels (on chan_route_11's release run of this build), goals, faults 13 of 13 and record 20 of 20 (``runs/top_route_15_signoff.txt``, ``scripts/signoff_excerpt.py`` on its ``report.json``).
+
+Own checks
+----------
+
+``bash scripts/checks/run_all.sh --signoff build/signoff/utx_chan build/signoff/utx_top.record`` ran from 12:14 to 12:52 beside the release run; the recording run, whose netlist and parasitics it reads, had written them and ended at 12:18, after ``make bench-extra`` had passed (``runs/top_route_15_checks.txt``): 6 of 11 passed, and with the IR split run again 7 of 11. ``xprop``, ``mbist_synth``, ``mbist_final`` (5,782 cycles, all 16 SRAMs, a stuck bit caught in a queue, a frame buffer and a coefficient RAM), ``scan_shift`` (11 of 11 top chains with 17,148 flops, 2 of 2 partition chains with 3,397), ``decap`` (0 of 9,949 and 0 of 9,067 gaps without decap) and ``bench_case`` (``boundary``) passed. These failed:
+
+- ``flat_timing``: hold -0.034 ns at fast in mode ``shift``, ``scan_in[9]`` to ``u_scheduler.select_ticks[2]``'s ``SCD`` pin through its input buffer alone (4 endpoints, -0.048 ns in all); setup +0.185 ns. The input delay counts from the mean clock arrival, which flat timing takes over the partitions' own clock trees (here a register of ``u_chan1`` at 1.514 ns at fast); sign-off of the top alone reads +0.019 ns on the same path. No step of the top's flow repairs hold in mode ``shift``: the flow and the ECO rounds repair hold in the flow mode and in ``func``, where ``scan_in`` has no hold check.
+- ``clock_tree``: skew 0.824 ns at slow (limit 0.7), from ``u_queue1.u_sram.read_data[25]`` at 3.509 ns to ``u_scheduler.g_channel[1].fraction[2]`` at 4.333 ns; 15 clock-tree pins over 150 ps at typical in each mode, worst 218 ps at ``clock_slew_1513968/A``, one of the 34 repeaters of round 3's clock-slew step (top_route_13's round 3 added 7); insertion 4.333 ns (limit 5.1).
+- ``spares``: four of the top's 62 groups lack cells, at (1238, 197), (1204, 214), (478, 103) and (477, 76) um, and 113 of 21,803 top cells have no complete group within 150 um.
+- ``utilization``: 52.2% on chan_route_11, as before.
+- ``ir_split``: the recording run's report has no IR figures. Run alone on the release run's report afterwards, it passed with 0.458% in all at peak power (0.57% at 1.25 times peak).
+
+The three layout misses are listed in ``signoff/pending`` with these figures. No ECO round or flow change was tried on them in this record.
