@@ -74,16 +74,19 @@ for {set c 1} {$c < [llength $chan_boxes]} {incr c} {
 }
 
 # TopMetal2 bars along both edges, with the taps
-# The south pair lies 4 um inside the core and the north pair as close to the core's north edge as
-# the grid generator allows, so the taps stand about as far from the north die edge as from the
-# south one. The north pair also crosses the ends of the partitions' straps, which
-# reach the partitions' north edge, in the 40 um lane that the partitions keep free of TopMetal2
-# fill there.
-set bar_width 12.0
-set bar_spacing 4.0
+# Each edge takes a pair of bars, VSS outside and VDD inside, centred on the chip grid's taps
+# (signoff/utx_top.toml, [power]): the south pair at 10 and 26 um inside the core's south edge, the
+# north pair on the whole micron that leaves at least 12 um from the upper bar's centre to the core's
+# north edge, so that the taps stand about as far from the north die edge as from the south one. A
+# pair is two 10 um bars 6 um apart: the kit's rule TM2.bR asks for 5 um beside a TopMetal2 line
+# wider than 5 um over a parallel run of more than 50 um. The north pair also crosses the ends of the
+# partitions' straps, which reach the partitions' north edge, in the 40 um lane that the partitions
+# keep free of TopMetal2 fill there.
+set bar_width 10.0
+set bar_spacing 6.0
 set bar_pitch [expr {$bar_width + $bar_spacing}]
-set south_offset [expr {$bar_width / 2.0 + 4.0}]
-set north_offset [format %.2f [expr {floor($core_top - $core_bottom - $bar_width - $bar_pitch)}]]
+set south_offset 10.0
+set north_offset [format %.2f [expr {floor($core_top - $core_bottom - 12.0 - $bar_pitch)}]]
 set north_top [expr {$core_bottom + $north_offset + $bar_pitch + $bar_width / 2.0}]
 if {$north_top - $bar_width - $bar_pitch < $chan_top - 40.0 || $north_top - $bar_width > $chan_top} {
   utl::error FLW 951 "The north bars leave the partitions' north lane."

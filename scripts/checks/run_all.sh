@@ -94,6 +94,7 @@ if [ "$faults" -eq 0 ]; then
     --top-report "$signoff_top/report.json"
   run bench_case pass $checks/bench_case.py --test boundary
   run utilization pass $checks/utilization.py --partition "$final_chan/6_final.odb"
+  run topmetal2 pass $checks/topmetal2.py --partition "$final_chan/6_final.gds" --top "$final_top/6_final.gds"
 else
   # Faults: each check must catch what is planted in it or in its bad case
   run xprop_fault fail $checks/xprop.py --plant "${netlist_arguments[@]}"
@@ -130,6 +131,10 @@ else
     --top-report $cases/ir_split_utx_top.json
   run ir_split_over fail $checks/ir_split.py --partition-report $cases/ir_split_utx_chan.json \
     --top-report $cases/ir_split_utx_top_over.json
+  run topmetal2_close fail $checks/topmetal2.py --gds $cases/topmetal2_close.gds
+  run topmetal2_beside fail $checks/topmetal2.py --gds $cases/topmetal2_beside.gds
+  run topmetal2_narrow pass $checks/topmetal2.py --gds $cases/topmetal2_narrow.gds
+  run topmetal2_apart pass $checks/topmetal2.py --gds $cases/topmetal2_apart.gds
   run ir_split_missing "gives no ir_drop_pct" $checks/ir_split.py --partition-report $cases/ir_split_utx_chan.json \
     --top-report $cases/ir_split_utx_top_missing.json
 fi
