@@ -7,6 +7,10 @@ synth = "build/utx_chan/results/ihp-sg13g2/utx_chan/base/1_2_yosys.v"
 odb = "build/utx_chan/results/ihp-sg13g2/utx_chan/base/6_final.odb"
 gds = "build/utx_chan/results/ihp-sg13g2/utx_chan/base/6_final.gds"
 
+# The kit's rule TM2.bR, which the kit's deck as run by drc does not see (signoff/rules/topmetal2.drc)
+[decks]
+own = ["signoff/rules/topmetal2.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/utx_chan.sdc"]

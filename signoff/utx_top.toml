@@ -154,6 +154,10 @@ output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# The kit's rule TM2.bR, which the kit's deck as run by drc does not see (signoff/rules/topmetal2.drc)
+[decks]
+own = ["signoff/rules/topmetal2.drc"]
+
 # six taps a rail from the chip grid, on the TopMetal2 bars: three south, three north
 [power]
 sources.VDD = [["TopMetal2", 636.72, 37.34], ["TopMetal2", 1910.16, 37.34], ["TopMetal2", 3183.60, 37.34], ["TopMetal2", 636.72, 1869.34], ["TopMetal2", 1910.16, 1869.34], ["TopMetal2", 3183.60, 1869.34]]

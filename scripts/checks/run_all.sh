@@ -94,7 +94,6 @@ if [ "$faults" -eq 0 ]; then
     --top-report "$signoff_top/report.json"
   run bench_case pass $checks/bench_case.py --test boundary
   run utilization pass $checks/utilization.py --partition "$final_chan/6_final.odb"
-  run topmetal2 pass $checks/topmetal2.py --partition "$final_chan/6_final.gds" --top "$final_top/6_final.gds"
 else
   # Faults: each check must catch what is planted in it or in its bad case
   run xprop_fault fail $checks/xprop.py --plant "${netlist_arguments[@]}"

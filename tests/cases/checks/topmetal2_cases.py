@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write the TopMetal2 check's cases, each a pair of TopMetal2 lines 2000 um long.
+"""Write the cases of the TopMetal2 deck (signoff/rules/topmetal2.drc), each a pair of TopMetal2
+lines 2000 um long. scripts/checks/topmetal2.py runs the deck on them.
 
 The kit's rule TM2.bR asks for 5 um beside a line wider than 5 um over a parallel run of more than
 50 um.
