@@ -53,9 +53,9 @@ The block routes signals on Metal2 to TopMetal1, and its TopMetal2 supply grid c
 Power
 -----
 
-The chip grid connects to the block at six taps a rail. Each tap is a 12 x 12 um square on a 12 um wide TopMetal2 bar that runs along the south or the north edge. From the bars, TopMetal2 straps run east to west over the whole die at 100 um pitch and drop onto every TopMetal1 strap that they cross. These are the top's own TopMetal1 straps in the south band (4 um pairs at a twelfth of the partition pitch, 79.36 um, with a pair on every channel), the 8 um pairs in the channels between the partitions, and the partitions' own TopMetal1 straps, which are 8 um wide, run the full height of the partition and are its supply pins. Metal1 rails feed the standard cells, and Metal5 straps feed the queue SRAMs.
+The chip grid connects to the block at six taps a rail. Each tap is a 10 x 10 um square on a 10 um wide TopMetal2 bar that runs along the south or the north edge; the two bars of an edge stand 6 um apart, VSS outside. From the bars, TopMetal2 straps run east to west over the whole die at 100 um pitch and drop onto every TopMetal1 strap that they cross. These are the top's own TopMetal1 straps in the south band (4 um pairs at a twelfth of the partition pitch, 79.36 um, with a pair on every channel), the 8 um pairs in the channels between the partitions, and the partitions' own TopMetal1 straps, which are 8 um wide, run the full height of the partition and are its supply pins. Metal1 rails feed the standard cells, and Metal5 straps feed the queue SRAMs.
 
-The taps (the same since run 8) are given below with the current that each carries at peak power. The currents come from sign-off's static IR analysis of the final top layout (``top_route_9_eco6``, top run 9 after its six ECO rounds) at the peak power of the ``workload`` testbench run (``func`` mode, typical corner, 1.20 V), summed by ``scripts/tap_currents.py`` over the grid segments that leave each 12 um tap square. Run 7's north taps carried 35 to 42 mA and its south taps 14 to 21 mA; run 7 had its north bar about 95 um inside the die, and the north bar now runs at the core's north edge.
+The taps (the same since run 8) are given below with the current that each carries at peak power. The currents come from sign-off's static IR analysis of the final top layout (top_route_16, the release run of its third ECO round) at the peak power of the ``workload`` testbench run (``func`` mode, typical corner, 1.20 V), summed by ``scripts/tap_currents.py --square 10`` over the grid segments that leave each 10 um tap square.
 
 .. list-table::
    :header-rows: 1
@@ -67,53 +67,53 @@ The taps (the same since run 8) are given below with the current that each carri
    * - ``VDD``
      - south west
      - 636.72, 37.34
-     - 9.4
+     - 10.4
    * - ``VDD``
      - south middle
      - 1910.16, 37.34
-     - 9.5
+     - 10.6
    * - ``VDD``
      - south east
      - 3183.60, 37.34
-     - 6.6
+     - 7.3
    * - ``VDD``
      - north west
      - 636.72, 1869.34
-     - 42.3
+     - 42.2
    * - ``VDD``
      - north middle
      - 1910.16, 1869.34
-     - 55.6
+     - 53.5
    * - ``VDD``
      - north east
      - 3183.60, 1869.34
-     - 42.5
+     - 41.8
    * - ``VSS``
      - south west
      - 636.72, 21.34
-     - 9.3
+     - 10.3
    * - ``VSS``
      - south middle
      - 1910.16, 21.34
-     - 9.2
+     - 10.3
    * - ``VSS``
      - south east
      - 3183.60, 21.34
-     - 7.3
+     - 8.3
    * - ``VSS``
      - north west
      - 636.72, 1885.34
-     - 43.3
+     - 42.7
    * - ``VSS``
      - north middle
      - 1910.16, 1885.34
-     - 56.1
+     - 54.4
    * - ``VSS``
      - north east
      - 3183.60, 1885.34
-     - 40.7
+     - 39.8
 
-``VDD`` carries 165.9 mA in all and ``VSS`` 165.9 mA. The north taps carry 85% of it because the partitions stand in the north row, and the north middle tap carries the most, 55.6 mA on ``VDD``. The block's drop budget below starts at the taps, so any drop in the chip grid up to a tap comes on top of it.
+``VDD`` carries 165.8 mA in all and ``VSS`` 165.8 mA. The north taps carry 83% of it because the partitions stand in the north row, and the north middle tap carries the most, 54.4 mA on ``VSS``. The block's drop budget below starts at the taps, so any drop in the chip grid up to a tap comes on top of it.
 
 IR drop budget
 ~~~~~~~~~~~~~~

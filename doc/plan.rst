@@ -165,7 +165,7 @@ At the top, TopMetal2 straps run east to west over the whole die and drop onto e
 
 Over the partition row, the only conductors that run north to south are TopMetal1: the partitions' own straps, which are their supply pins, and the channel straps. Top run 7 had 2.2 um partition straps and read 1.59% at the top, with the worst point in the middle of each partition and up to 3.9 mA in one 100 um piece of a partition strap (0.95 ohm at 0.021 ohm a square). The partition's straps were therefore widened to 8 um, a VDD and VSS pair about every 96 um, and run to the partition's die edges. Eleven straps a net at 8 um give 88 um of TopMetal1 a net across each partition, 0.32 ohm from end to end. With only that change, the analysis on run 7's layout read 0.83%. Their stacked vias down to Metal1 keep four columns (1.52 um), so the wider straps take no more Metal2 and Metal4 tracks than before.
 
-The top's TopMetal2 straps are 12 um pairs in the partitions' fill lanes, 100 um apart, and the bars are 12 um. The north pair of bars lies along the core's north edge, 24.8 um and 40.8 um from the die edge (the south pair 21.3 um and 37.3 um), where it crosses the ends of the partitions' straps in the 40 um lane that the partitions keep free of TopMetal2 fill along their north edge. The channel straps are 8 um a net. On the floorplan of run 8 with the partitions' power, the top's drop read 0.26% on VDD and 0.23% on VSS. The partition's own drop was 0.15% in partition run 6, so the two levels together stay well under 1.6%.
+The top's TopMetal2 straps are 12 um pairs, 6 um apart, in the partitions' fill lanes, 100 um apart. The bars are 10 um pairs, 6 um apart, centred on the taps: the kit's rule TM2.bR asks for 5 um beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um, and sign-off's drc check measures it with the project's deck ``signoff/rules/topmetal2.drc``. The north pair of bars lies along the core's north edge, 24.8 um and 40.8 um from the die edge (the south pair 21.3 um and 37.3 um), where it crosses the ends of the partitions' straps in the 40 um lane that the partitions keep free of TopMetal2 fill along their north edge. The channel straps are 8 um a net. On the floorplan of run 8 with the partitions' power, the top's drop read 0.26% on VDD and 0.23% on VSS. The partition's own drop was 0.15% in partition run 6, so the two levels together stay well under 1.6%.
 
 Clock tree
 ----------
@@ -203,7 +203,7 @@ Mutant 12 of the top's draw takes a write with strobes 1110 as complete. The run
 
 Release 1.1's scores came from ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/strobe_mutants`` and the same for ``signoff/utx_chan.toml`` with ``--out build/signoff/strobe_mutants_chan``. Both draws are sign-off's own, with no ``--seed``. Both hold the same 50 mutants as in the runs mutants_top and mutants_chan, and the partition's verdicts did not change. Between those runs and these, the ``TIMING_OFFSET`` write window in ``utx_scheduler`` became a register, which moved that file's mutants in the top's draw down by three lines and added none.
 
-The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The rows below are those of the last release runs, by the design's bench alone: at the top top_route_15's (``runs/top_route_15.rst``) and in the partition chan_route_11's (``runs/chan_route_11.rst``), both on this RTL; the extra bench was not run on these draws. At the top the survivors are 6, 7, 19 and 30 over all modules and 101 in control logic, and in the partition 16, 20 and 25 over all modules and 98 and 106 in control logic.
+The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The rows below are those of the last release runs, by the design's bench alone: at the top top_route_16's (``runs/top_route_16.rst``) and in the partition chan_route_11's (``runs/chan_route_11.rst``), both on this RTL; the extra bench was not run on these draws. At the top the survivors are 6, 7, 19 and 30 over all modules and 101 in control logic, and in the partition 16, 20 and 25 over all modules and 98 and 106 in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -213,12 +213,12 @@ The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make be
      - All benches
      - Design's bench alone
      - Bar
-   * - Top (top_route_15)
+   * - Top (top_route_16)
      - 30 over all modules
      - not run (27 of 30 on release 1.1's RTL)
      - 26 of 30 (86.7%)
      - 85%
-   * - Top (top_route_15)
+   * - Top (top_route_16)
      - 20 in control logic
      - not run (20 of 20 on release 1.1's RTL)
      - 19 of 20 (95%)

@@ -336,5 +336,15 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 0
      - 12,781 (synthesised)
      - 468,184
+   * - top_route_16
+     - utx_top
+     - ``make -o views -o chan top THREADS=12`` in an empty build folder, on the synthesis and views of top_route_15, with the TopMetal2 bar pairs 10 um wide and 6 um apart on the same taps (kit rule TM2.bR): base routed with the same violation counts as top_route_15, three ECO rounds; ``signoff run --release`` SIGNOFF PASS, 32 checks, with the own deck ``own/topmetal2`` at 0; own checks ``clock_tree``, ``flat_timing``, ``spares`` and ``utilization`` fail (top_route_16.rst)
+     - +0.187
+     - 0
+     - +0.022 (shift)
+     - 0
+     - 0
+     - 12,781 (synthesised)
+     - 468,090
 
 Testbench runs that decided something are recorded beside the flow runs: ``offset_case.rst`` (the ``TIMING_OFFSET`` case on release 1.0 and on the fix of 59e12ad), ``fraction_reset_case.rst`` (the ``fraction`` case and the ``rst_n`` clear of ``dac_data`` on release 1.1's RTL and on the fixes) ``grid_case.rst`` (the S-CDMA frame offset cases ``grid`` and ``boundary``) and ``boundary_case.rst`` (the case ``boundary`` on the RTL before and after the fix of row Q10).

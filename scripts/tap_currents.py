@@ -5,7 +5,7 @@ For each point of [power] sources in the sign-off configuration, sums the curren
 segments that leave a square of the given size centred on the point (one node inside, one
 outside), read from sign-off's ir/NET.current.csv (amperes). Prints one line a tap in mA.
 
-Usage: tap_currents.py CONFIG.toml SIGNOFF_FOLDER [--square 12]
+Usage: tap_currents.py CONFIG.toml SIGNOFF_FOLDER [--square 10]
 A missing file, a source point with no segment leaving it, or an unreadable line fails.
 """
 import argparse
@@ -19,7 +19,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("config")
     parser.add_argument("signoff")
-    parser.add_argument("--square", type=float, default=12.0, help="tap square side, um")
+    parser.add_argument("--square", type=float, default=10.0, help="tap square side, um")
     arguments = parser.parse_args()
     sources = tomllib.load(open(arguments.config, "rb")).get("power", {}).get("sources", {})
     if not sources:
