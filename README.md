@@ -28,7 +28,7 @@ The top's TopMetal2 bars along the south and north edges are pairs of 10 um bars
 
 The project's own checks ran on chan_route_11 and top_route_16 (`runs/top_route_16_checks.txt`): 7 of 11 passed, the IR split on the release run's report. `clock_tree`, `flat_timing`, `spares` and `utilization` fail, and `signoff/pending` lists each with its figure (below).
 
-CI's command (`.ci/run`) passed in a fresh clone with an empty `HOME` at commit 758cdd6, with the case `boundary`, in 759 s, while no other run used the machine.
+CI's command (`.ci/run`) passed in a fresh clone with an empty `HOME` at commit 9a1a4f1 in about 13 minutes (10:54 to 11:07 UTC on 2 January), while no other run used the machine.
 
 Release 1.1's ECO is kept in `eco/offset/` and is used by neither the build nor CI: the RTL patch and `apply.sh`, the metal-only stage `eco_offset.tcl`, the ECO's design and sign-off configuration (`utx_top-offset.json`, `utx_top-offset.toml`) and `check_base.py`. They run at commit 4cdcd46, where they sit in `eco/`, `flow/utx_top/`, `designs/`, `signoff/` and `scripts/`. ECO rounds 4 to 6 (`make top-eco4` to `top-eco6-fix`) mended what the first three rounds left on top_route_9's layout. They are targets of their own, not part of `make top` or CI, and they run at commit ea9a85b (release 1.0), whose `make top` runs all six rounds.
 
