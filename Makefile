@@ -25,13 +25,14 @@ TOP_ECO3_RESULTS = build/utx_top/results/ihp-sg13g2/utx_top/eco3
 TOP_ECO4_RESULTS = build/utx_top/results/ihp-sg13g2/utx_top/eco4
 TOP_ECO5_RESULTS = build/utx_top/results/ihp-sg13g2/utx_top/eco5
 TOP_ECO6_RESULTS = build/utx_top/results/ihp-sg13g2/utx_top/eco6
+TOP_ECO7_RESULTS = build/utx_top/results/ihp-sg13g2/utx_top/eco7
 TOP_REPORTS = build/utx_top/reports/ihp-sg13g2/utx_top
 CHAN_VIEWS = build/utx_chan/views
 CORNERS_ONE_BY_ONE = fast typ slow
 
 .PHONY: all ci ci-function ci-flow tables cases model-test bench bench-chan \
 	chan-place chan-early-views early-chan top-synth early-top \
-	chan views top-base top-eco top-eco-fix top-eco2 top-eco2-fix top-eco3 top-eco3-fix top-eco4 top-eco4-fix top-eco5 top-eco5-fix top-eco6 top-eco6-fix top signoff signoff-chan signoff-top release release-chan release-chan-record release-top release-top-record bench-extra own-checks own-checks-faults clean
+	chan views top-base top-eco top-eco-fix top-eco2 top-eco2-fix top-eco3 top-eco3-fix top-eco4 top-eco4-fix top-eco5 top-eco5-fix top-eco6 top-eco6-fix top-eco7 top-eco7-fix top signoff signoff-chan signoff-top release release-chan release-chan-record release-top release-top-record bench-extra own-checks own-checks-faults clean
 
 all: views top
 
@@ -137,6 +138,7 @@ top: top-base
 	$(call eco_round,top-eco,$(TOP_RESULTS)/6_final.odb)
 	$(call eco_round,top-eco2,$(TOP_ECO_RESULTS)/6_final.odb)
 	$(call eco_round,top-eco3,$(TOP_ECO2_RESULTS)/6_final.odb)
+	$(call eco_round,top-eco7,$(TOP_ECO3_RESULTS)/6_final.odb)
 
 # Scripted fix stage on an ECO round's result, first run on top_route_9 (flow/utx_top/eco_fix.tcl):
 # routes nets left without a wire or in two or more pieces (flow/utx_top/route_opens.py lists those),
@@ -190,7 +192,36 @@ top-eco3:
 top-eco3-fix:
 	$(call eco_fix,$(TOP_ECO3_RESULTS),eco3)
 
-# Rounds 4 to 6 are not part of make top, whose final layout is round 3's. They mended what the rounds
+# Fourth round of make top, on the third round's fixed layout (first run on top_route_17; variant eco7,
+# since eco4 to eco6 name the rounds kept below): the clock tree against the chip's skew, slew and
+# scan-shift hold, which top_route_16's third round left at 0.871 ns of skew, 15 clock-tree pins over
+# 150 ps at the typical corner and -0.031 ns of flat hold from scan_in[9] in shift at fast
+# (scripts/checks/clock_tree.py, flat_timing.py):
+# - ECO_CLOCK_DIODE_REACH: diodes on clock nets beyond this reach (um) of every other pin come out
+#   (eco_clock.tcl): dac_clk ran 392 um to one;
+# - ECO_CLOCK_SLEW at 0.175 ns at slow, repeaters of earlier rounds at ECO_CLOCK_TRUNK_SLEW, with a
+#   trunk repeater ECO_CLOCK_TRUNK_FRACTION of the way to their group: the third round's repeaters
+#   stood halfway along nets of 1,400 um and left 700 um on either side;
+# - ECO_CLOCK_SKEW: every top sink inside a window of this width centred on the partitions' registers
+#   (eco_skew.tcl), at the slow corner on the ECO's extraction, which reads about 5% under sign-off's
+#   scaled parasitics, so 0.62 ns stands for about 0.65 ns of the 0.7 ns limit;
+# - ECO_SCAN_HOLD_MARGIN: paths from the scan inputs in shift at fast get delay cells up to this
+#   slack (eco_hold.tcl), which covers the 0.053 ns that flat timing reads tighter than the top alone.
+ECO7_SETTINGS = $(ECO3_SETTINGS) ECO_INPUT=$(PROJECT)/$(TOP_ECO3_RESULTS)/6_final.odb \
+	ECO_OUTPUT=$(PROJECT)/$(TOP_ECO7_RESULTS) ECO_REPORTS=$(PROJECT)/$(TOP_REPORTS)/eco7 \
+	ECO_CLOCK_SLEW=0.175 ECO_CLOCK_REPEATED=trunk ECO_CLOCK_TRUNK_REACH=200 ECO_CLOCK_TRUNK_FRACTION=0.6 \
+	ECO_CLOCK_TRUNK_SLEW=0.16 ECO_CLOCK_DIODE_REACH=50 ECO_CLOCK_SKEW=0.62 CLOCK_PAD_STEP=0.1 \
+	CLOCK_BALANCE_CELL=sg13g2_buf_2 PARTITION_MASTER=utx_chan \
+	ECO_SCAN_HOLD_MARGIN=0.1 ECO_SCAN_HOLD_CELL=sg13g2_dlygate4sd1_1
+
+top-eco7:
+	env $(ECO7_SETTINGS) bash flow/utx_top/eco.sh
+	$(ORFS_TOP_VARIANT)=eco7 do-6_report do-gds
+
+top-eco7-fix:
+	$(call eco_fix,$(TOP_ECO7_RESULTS),eco7)
+
+# Rounds 4 to 6 are not part of make top, whose final layout is the fourth round's (variant eco7). They mended what the rounds
 # before them left on top_route_9's layout, and are kept as targets of their own.
 # Fourth ECO round, on the third round's fixed layout (first run on top_route_9): hold at one
 # endpoint (-0.018 ns at fast after the third round's fix stage) and the one clock net whose
@@ -244,7 +275,7 @@ SIGNOFF_CHAN_JOBS ?= 3
 signoff-chan: chan
 	$(SIGNOFF) run signoff/utx_chan.toml -j $(SIGNOFF_CHAN_JOBS)
 
-# The top's final layout is the third ECO round's
+# The top's final layout is the fourth ECO round's (variant eco7)
 signoff-top: top signoff-chan
 	$(SIGNOFF) run signoff/utx_top.toml -j $(THREADS)
 
@@ -303,7 +334,7 @@ clean:
 # Hand-off views from the final databases, which must already exist
 HANDOFF_CHAN_RESULTS ?= $(CHAN_RESULTS)
 HANDOFF_CHAN_VIEWS ?= $(CHAN_VIEWS)
-HANDOFF_TOP_RESULTS ?= $(TOP_ECO3_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_ECO7_RESULTS)
 HANDOFF_OUT ?= build/handoff
 
 .PHONY: handoff

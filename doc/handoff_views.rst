@@ -16,7 +16,7 @@ The modulator is handed off as the top ``utx_top`` with its four copies of the p
      - ``build/utx_chan/views``
      - ``utx_chan.lef``, ``utx_chan_slow.lib``, ``utx_chan_typ.lib``, ``utx_chan_fast.lib``
    * - ``HANDOFF_TOP_RESULTS``
-     - ``build/utx_top/results/ihp-sg13g2/utx_top/eco3``
+     - ``build/utx_top/results/ihp-sg13g2/utx_top/eco7``
      - ``6_final.odb``, ``6_final.gds``
    * - ``HANDOFF_OUT``
      - ``build/handoff``

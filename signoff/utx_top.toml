@@ -3,9 +3,9 @@ include = "signoff/utx_top.limits.toml"
 design = "designs/utx_top.json"
 patience = 4
 
-# The layout is the third and last ECO round's on the base layout (make top); -D eco=eco or eco2 judges an earlier round.
+# The layout is the last ECO round's on the base layout (make top), the fourth, whose variant is eco7; -D eco=eco3 or an earlier round judges that round.
 [vars]
-eco = "eco3"
+eco = "eco7"
 
 [files]
 synth = "build/utx_top/results/ihp-sg13g2/utx_top/base/1_2_yosys.v"

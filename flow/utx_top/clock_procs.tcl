@@ -152,21 +152,28 @@ proc partition_view_latency {} {
   if {[info exists ::env(CLOCK_PARTITION_POINT)] && $::env(CLOCK_PARTITION_POINT) ne ""} {
     set point $::env(CLOCK_PARTITION_POINT)
   }
-  set file [open $::env(CHAN_SLOW_LIB)]
+  lassign [view_tree_paths $::env(CHAN_SLOW_LIB)] minimum maximum
+  set partition_latency [expr {$minimum + $point * ($maximum - $minimum)}]
+  puts "Partition register latency [format %.3f $partition_latency] ns, at [format %.2f $point] from $minimum to $maximum in the slow view"
+  return $partition_latency
+}
+
+# The minimum and maximum tree path from the clock pin clk in a partition's view, in ns
+proc view_tree_paths {lib} {
+  set file [open $lib]
   set view [read $file]
   close $file
   set start [string first {pin("clk")} $view]
   set clock_pin [string range $view $start [expr {$start + 2000}]]
+  set bounds {}
   foreach bound {min max} {
     set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"} $bound]
-    if {![regexp $pattern $clock_pin -> value]} {
-      utl::error FLW 942 "No ${bound}_clock_tree_path on clk in $::env(CHAN_SLOW_LIB)."
+    if {$start < 0 || ![regexp $pattern $clock_pin -> value]} {
+      utl::error FLW 942 "No ${bound}_clock_tree_path on clk in $lib."
     }
-    set latency($bound) $value
+    lappend bounds $value
   }
-  set partition_latency [expr {$latency(min) + $point * ($latency(max) - $latency(min))}]
-  puts "Partition register latency [format %.3f $partition_latency] ns, at [format %.2f $point] from $latency(min) to $latency(max) in the slow view"
-  return $partition_latency
+  return $bounds
 }
 
 # Names of the partition instances
@@ -471,4 +478,54 @@ proc remove_pad {block inst} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
+}
+
+# Delay of a pad buffer at the slow corner, in ns
+# A pad behind the divide-by-two gate carries axil_clk rather than core_clk.
+proc pad_delay {inst} {
+  set times {}
+  foreach pin {A X} {
+    set vertex [lindex [[get_pins [$inst getName]/$pin] vertices] 0]
+    lappend times [::clock_arrival::at_vertex $vertex rise]
+  }
+  set clock [lindex [dict keys [lindex $times 0]] 0]
+  return [sta::time_sta_ui [expr {[dict get [lindex $times 1] $clock slow] - [dict get [lindex $times 0] $clock slow]}]]
+}
+
+# Tree nodes driven by a node: buffers and clock gates on its output net
+proc tree_children {inst} {
+  set pin [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return {}
+  }
+  set children {}
+  foreach iterm [[$pin getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && ([$load findITerm GCLK] ne "NULL" || [string match sg13g2_buf_* [[$load getMaster] getName]])} {
+      lappend children $load
+    }
+  }
+  return $children
+}
+
+# Remove the highest pad on each branch whose registers are all late enough to lose it
+# A branch loses at most one pad a round, since its latencies move once the pad is out. The pads'
+# delays are read before the first edit of the round, while the parasitics still hold.
+proc trim_late {block inst latencies high low} {
+  if {[string match clock_pad_* [$inst getName]]} {
+    set below [latencies_below $inst $latencies]
+    if {[llength $below]} {
+      set latest [tcl::mathfunc::max {*}$below]
+      set earliest [tcl::mathfunc::min {*}$below]
+      if {$latest > $high && $earliest - [dict get $::pad_delays [$inst getName]] >= $low} {
+        remove_pad $block $inst
+        return 1
+      }
+    }
+  }
+  set removed 0
+  foreach child [tree_children $inst] {
+    incr removed [trim_late $block $child $latencies $high $low]
+  }
+  return $removed
 }

@@ -5,55 +5,6 @@ set um [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-# Delay of a pad buffer at the slow corner, in ns
-# A pad behind the divide-by-two gate carries axil_clk rather than core_clk.
-proc pad_delay {inst} {
-  set times {}
-  foreach pin {A X} {
-    set vertex [lindex [[get_pins [$inst getName]/$pin] vertices] 0]
-    lappend times [::clock_arrival::at_vertex $vertex rise]
-  }
-  set clock [lindex [dict keys [lindex $times 0]] 0]
-  return [sta::time_sta_ui [expr {[dict get [lindex $times 1] $clock slow] - [dict get [lindex $times 0] $clock slow]}]]
-}
-
-# Tree nodes driven by a node: buffers and clock gates on its output net
-proc tree_children {inst} {
-  set pin [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-    return {}
-  }
-  set children {}
-  foreach iterm [[$pin getNet] getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isInputSignal] && ([$load findITerm GCLK] ne "NULL" || [string match sg13g2_buf_* [[$load getMaster] getName]])} {
-      lappend children $load
-    }
-  }
-  return $children
-}
-
-# Remove the highest pad on each branch whose registers are all late enough to lose it
-# A branch loses at most one pad a round, since its latencies move once the pad is out. The pads'
-# delays are read before the first edit of the round, while the parasitics still hold.
-proc trim_late {block inst latencies high low} {
-  if {[string match clock_pad_* [$inst getName]]} {
-    set below [latencies_below $inst $latencies]
-    if {[llength $below]} {
-      set latest [tcl::mathfunc::max {*}$below]
-      set earliest [tcl::mathfunc::min {*}$below]
-      if {$latest > $high && $earliest - [dict get $::pad_delays [$inst getName]] >= $low} {
-        remove_pad $block $inst
-        return 1
-      }
-    }
-  }
-  set removed 0
-  foreach child [tree_children $inst] {
-    incr removed [trim_late $block $child $latencies $high $low]
-  }
-  return $removed
-}
 
 # Route globally once, to read the tree on routed wires
 # The balance's routes only read the tree's delays, so they may leave a little overflow, as one

@@ -19,6 +19,10 @@ EXTRACT_INPUT=$ECO_INPUT EXTRACT_OUTPUT=$ECO_REPORTS/before run eco_extract.tcl 
 
 # Repair and place, then route the touched nets
 ECO_CORNERS=slow run eco_repair.tcl eco_repair.log
+# Hold from the scan inputs in shift mode, in a round that sets ECO_SCAN_HOLD_MARGIN
+if [ -n "${ECO_SCAN_HOLD_MARGIN:-}" ]; then
+  ECO_CORNERS=fast run eco_scan_hold.tcl eco_scan_hold.log
+fi
 ECO_CORNERS=fast run eco_hold.tcl eco_hold.log
 # The top's fill rules: the platform's with denser Metal2 and Metal3 (fill_rules.py says why)
 python3 "$here/fill_rules.py" "$FILL_CONFIG" "$ECO_OUTPUT/fill_top.json"

@@ -470,3 +470,52 @@ proc eco_clock_slew {block limit reach cell} {
   return [list $repeaters $pads $sized $moved $widened]
 }
 set ::eco_clock_repeaters 0
+
+# Antenna diodes on clock nets that lie beyond reach of every other pin of their net
+# The flow puts a diode beside each far input of a long net on the global route
+# (antennas_grt.tcl), clock nets too; where the third ECO round then moved that input, the diode
+# stayed behind. top_route_16's dac_clk ran 392 um from its port to such a diode (antenna_long_866)
+# past the two buffers beside the port, and its buffers read 158 ps at the typical corner. A diode
+# beyond ECO_CLOCK_DIODE_REACH um of every other pin comes out; the round's antenna check and repair
+# after its detailed route (eco_route.tcl) put a diode back where a net needs one.
+proc eco_clock_stranded_diodes {block reach} {
+  set um [$block getDbUnitsPerMicron]
+  set reach [expr {$reach * $um}]
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set diodes {}
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes $iterm
+      } else {
+        lappend others [eco_clock_centre [$iterm getBBox]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend others [eco_clock_centre [$bterm getBBox]]
+    }
+    foreach iterm $diodes {
+      lassign [eco_clock_centre [$iterm getBBox]] x y
+      set near 0
+      foreach other $others {
+        lassign $other ox oy
+        if {abs($x - $ox) + abs($y - $oy) <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        set inst [$iterm getInst]
+        note "  diode [$inst getName] on clock net [$net getName] beyond reach of its other pins, taken out"
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+  note "clock nets' stranded diodes taken out: $removed"
+  return $removed
+}

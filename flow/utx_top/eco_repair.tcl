@@ -64,8 +64,20 @@ global_route -start_incremental
 # Clock-tree slew, in a round that sets ECO_CLOCK_SLEW (eco_clock.tcl)
 if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
   source [file join $flow_dir eco_clock.tcl]
+  if {[info exists ::env(ECO_CLOCK_DIODE_REACH)] && $::env(ECO_CLOCK_DIODE_REACH) ne ""} {
+    eco_clock_stranded_diodes $block $::env(ECO_CLOCK_DIODE_REACH)
+  }
   eco_clock_slew $block $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_REACH) $::env(ECO_CLOCK_REPEATER)
   figures "after the clock-slew repair"
+}
+# Clock skew against the partitions' registers, in a round that sets ECO_CLOCK_SKEW (eco_skew.tcl)
+if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW) ne ""} {
+  if {[info procs eco_clock_mean] eq ""} {
+    source [file join $flow_dir eco_clock.tcl]
+  }
+  source [file join $flow_dir eco_skew.tcl]
+  eco_clock_skew $block $::env(ECO_CLOCK_SKEW) $::env(CLOCK_PAD_STEP)
+  figures "after the clock-skew repair"
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 figures "after repair_design"
@@ -76,7 +88,9 @@ figures "after repair_design"
 # mb_addr nets drove 0.34 to 0.37 pF once routed, against 0.30 pF.
 set repeaters 0
 foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]] && [regexp {^sg13g2_buf_(1|2)$} [[$inst getMaster] getName]]} {
+  # The skew step's pads (eco_skew.tcl) keep their balancing size
+  if {![dict exists $masters [$inst getName]] && [regexp {^sg13g2_buf_(1|2)$} [[$inst getMaster] getName]] && \
+      ![string match clock_pad_skew_* [$inst getName]]} {
     $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
     incr repeaters
   }

@@ -20,7 +20,7 @@ SRAM = PDK / "libs.ref" / "sg13g2_sram"
 PLATFORM_LIB = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lib"
 CHAN_RESULTS = PROJECT / "build/utx_chan/results/ihp-sg13g2/utx_chan/base"
 TOP_RESULTS = PROJECT / "build/utx_top/results/ihp-sg13g2/utx_top/base"
-TOP_FINAL = PROJECT / "build/utx_top/results/ihp-sg13g2/utx_top/eco3"
+TOP_FINAL = PROJECT / "build/utx_top/results/ihp-sg13g2/utx_top/eco7"
 SIGNOFF = PROJECT / "build/signoff"
 THREADS = "2"
 
