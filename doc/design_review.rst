@@ -165,8 +165,8 @@ The plan was read against the requirements for faults in normal operation, at li
    * - Q6
      - The top closes only after six scripted ECO rounds, each mending what the one before left, because the base flow's tree does not route round the queue SRAMs. A derivative outline would need new rounds by hand.
      - minor
-     - Partly fixed. With the 140 um queue strip (top_route_11), sign-off's slack, electrical and clocks checks passed after the first round, but the project's clock-tree check failed on rounds 1 and 2 (50 pins of the tree's own buffers and pads over 150 ps at the typical corner) and passed after round 3's clock step. ``make top`` therefore ends after three rounds (top_route_12, and top_route_13 on the RTL with the fix of row Q10). On top_route_15, on the current RTL, sign-off passed after round 3, but the clock-tree check failed: skew 0.824 ns and 15 pins over 150 ps at typical, the worst on repeaters of round 3's clock step, which added 34 where top_route_13's added 7. Folding the clock step into the base flow is still to be done.
-     - ``runs/top_route_11.rst``, ``runs/top_route_12.rst`` and ``runs/top_route_15.rst``: sign-off's timing checks on each round, and ``scripts/checks/clock_tree.py``. A top flow that passes every check with at most one ECO round. Open.
+     - Partly fixed. With the 140 um queue strip (top_route_11), sign-off's slack, electrical and clocks checks passed after the first round, but the project's clock-tree check failed on rounds 1 and 2 (50 pins of the tree's own buffers and pads over 150 ps at the typical corner) and passed after round 3's clock step. ``make top`` therefore ends after three rounds (top_route_12, and top_route_13 on the RTL with the fix of row Q10). On top_route_15 and top_route_16, on the current RTL, sign-off passed after round 3, but the clock-tree check failed (skew 0.824 and 0.871 ns, 15 pins over 150 ps at typical, the worst on repeaters of round 3's clock step, which added 34 where top_route_13's added 7) and so did flat hold from ``scan_in[9]`` in ``shift``. ``make top`` now runs a fourth round (variant ``eco7``) that repeats the clock step with a trunk repeater for earlier repeaters, balances the top's sinks into a window centred on the partitions' registers and repairs hold from the scan inputs in ``shift`` (``doc/plan.rst``, section Clock tree). Folding the clock step into the base flow is still to be done.
+     - ``runs/top_route_11.rst``, ``runs/top_route_12.rst``, ``runs/top_route_15.rst`` and ``runs/top_route_17.rst``: sign-off's timing checks on each round, and ``scripts/checks/clock_tree.py`` and ``flat_timing.py``. A top flow that passes every check with at most one ECO round. Open.
    * - Q7
      - An S-CDMA anchor cleared the frame's timing fraction, so a frame with no burst reached its anchor with fraction 0. The last ``RRC_SPAN/2 + 1 + mt`` chips of the frame before it, still in the pre-equalizer and the shaping interpolator, then went out up to 31/32 tick from their ranged time, at the end of every grant whose fraction is not 0.
      - serious

@@ -55,7 +55,7 @@ Power
 
 The chip grid connects to the block at six taps a rail. Each tap is a 10 x 10 um square on a 10 um wide TopMetal2 bar that runs along the south or the north edge; the two bars of an edge stand 6 um apart, VSS outside. From the bars, TopMetal2 straps run east to west over the whole die at 100 um pitch and drop onto every TopMetal1 strap that they cross. These are the top's own TopMetal1 straps in the south band (4 um pairs at a twelfth of the partition pitch, 79.36 um, with a pair on every channel), the 8 um pairs in the channels between the partitions, and the partitions' own TopMetal1 straps, which are 8 um wide, run the full height of the partition and are its supply pins. Metal1 rails feed the standard cells, and Metal5 straps feed the queue SRAMs.
 
-The taps (the same since run 8) are given below with the current that each carries at peak power. The currents come from sign-off's static IR analysis of the final top layout (top_route_16, the release run of its third ECO round) at the peak power of the ``workload`` testbench run (``func`` mode, typical corner, 1.20 V), summed by ``scripts/tap_currents.py --square 10`` over the grid segments that leave each 10 um tap square.
+The taps (the same since run 8) are given below with the current that each carries at peak power. The currents come from sign-off's static IR analysis of the final top layout (top_route_17, the release run of its fourth ECO round) at the peak power of the ``workload`` testbench run (``func`` mode, typical corner, 1.20 V), summed by ``scripts/tap_currents.py --square 10`` over the grid segments that leave each 10 um tap square.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +91,7 @@ The taps (the same since run 8) are given below with the current that each carri
    * - ``VSS``
      - south west
      - 636.72, 21.34
-     - 10.3
+     - 10.4
    * - ``VSS``
      - south middle
      - 1910.16, 21.34
@@ -113,7 +113,7 @@ The taps (the same since run 8) are given below with the current that each carri
      - 3183.60, 1885.34
      - 39.8
 
-``VDD`` carries 165.8 mA in all and ``VSS`` 165.8 mA. The north taps carry 83% of it because the partitions stand in the north row, and the north middle tap carries the most, 54.4 mA on ``VSS``. The block's drop budget below starts at the taps, so any drop in the chip grid up to a tap comes on top of it.
+``VDD`` carries 165.8 mA in all and ``VSS`` 165.9 mA. The north taps carry 83% of it because the partitions stand in the north row, and the north middle tap carries the most, 54.4 mA on ``VSS``. The block's drop budget below starts at the taps, so any drop in the chip grid up to a tap comes on top of it.
 
 IR drop budget
 ~~~~~~~~~~~~~~

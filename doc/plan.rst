@@ -178,6 +178,8 @@ A leaf net with a load more than 150 um from its driver puts every load behind a
 
 The flow holds only the registers' and SRAMs' clock pins to the limit, not the inputs of the tree's own buffers, and on top_route_9 the flat check found 25 such inputs over 150 ps at typical, at the far end of nets up to 1,080 um long from a 16x buffer. The ECO's clock step (``flow/utx_top/eco_clock.tcl``, from round 3 on) takes every clock net with a load over 0.18 ns at the slow corner, which keeps it under 0.141 ns at typical on that layout: a driver below 16x gets the next size; a 16x driver gets a 16x repeater halfway to each far group of loads (a halfway point inside a macro, or within 12 um of one, moves to the macro's edge on the side of the loads, so that the repeater's output does not cross the macro), and the first pad of each balancing chain behind a repeater comes out, so that the branch keeps its stage count; a gate or a port gets its buffer loads moved beside it; a net whose loads over the limit are already repeaters gets wide wires (three times the width, twice the spacing on Metal2 to Metal5). The hold and setup repair of the same round then read the new tree.
 
+The third round's repeaters stand halfway along nets that run up to 1,400 um from the register tree's level-5 buffers, which the tree builder puts together near the die's centre line, so each half can still read over the limit; and a branch whose repeater has no pad behind it gains a stage. ``make top`` therefore runs a fourth round (variant ``eco7``, first on top_route_17) with the same clock step at 0.175 ns at slow, in which a net whose late loads are all earlier repeaters gets one repeater 0.6 of the way to each group of them (within 200 um of one another) with a pad taken out behind each; before it, a diode on a clock net more than 50 um from every other pin of its net comes out, since top_route_16's ``dac_clk`` ran 392 um to one that stayed behind when its buffers moved. After the clock step the round balances the tree against the chip's skew (``flow/utx_top/eco_skew.tcl``): the partitions' registers span their clock pins' latencies plus the slow view's minimum to maximum tree path, and every top register and SRAM clock pin must lie in a window 0.62 ns wide centred on that span, so that the chip's skew stays under 0.7 ns with the ECO's extraction reading about 5% under sign-off's. Late branches lose their highest pad, as in the rebalance above, and early sinks get pads in front of their clock pins, one chain for the early sinks of one net. The same round repairs hold from the scan inputs in mode ``shift`` at fast to 0.1 ns of slack with delay cells in front of the endpoints (``flow/utx_top/eco_scan_hold.tcl``): the scan inputs' delays count from the mean clock arrival, which flat timing takes over the partitions' registers as well and reads 0.053 ns tighter than the top alone (top_route_16), and no other step sees those paths, since ``scan_in`` has a hold check in ``shift`` alone.
+
 Test
 ----
 
@@ -203,7 +205,7 @@ Mutant 12 of the top's draw takes a write with strobes 1110 as complete. The run
 
 Release 1.1's scores came from ``signoff run signoff/utx_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/strobe_mutants`` and the same for ``signoff/utx_chan.toml`` with ``--out build/signoff/strobe_mutants_chan``. Both draws are sign-off's own, with no ``--seed``. Both hold the same 50 mutants as in the runs mutants_top and mutants_chan, and the partition's verdicts did not change. Between those runs and these, the ``TIMING_OFFSET`` write window in ``utx_scheduler`` became a register, which moved that file's mutants in the top's draw down by three lines and added none.
 
-The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The rows below are those of the last release runs, by the design's bench alone: at the top top_route_16's (``runs/top_route_16.rst``) and in the partition chan_route_11's (``runs/chan_route_11.rst``), both on this RTL; the extra bench was not run on these draws. At the top the survivors are 6, 7, 19 and 30 over all modules and 101 in control logic, and in the partition 16, 20 and 25 over all modules and 98 and 106 in control logic.
+The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make bench``, part of CI). The rows below are those of the last release runs, by the design's bench alone: at the top top_route_17's (``runs/top_route_17.rst``) and in the partition chan_route_11's (``runs/chan_route_11.rst``), both on this RTL; the extra bench was not run on these draws. At the top the survivors are 6, 7, 19 and 30 over all modules and 101 in control logic, and in the partition 16, 20 and 25 over all modules and 98 and 106 in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -213,12 +215,12 @@ The top's coverage and mutants are judged on ``signoff/utx_top.toml`` (``make be
      - All benches
      - Design's bench alone
      - Bar
-   * - Top (top_route_16)
+   * - Top (top_route_17)
      - 30 over all modules
      - not run (27 of 30 on release 1.1's RTL)
      - 26 of 30 (86.7%)
      - 85%
-   * - Top (top_route_16)
+   * - Top (top_route_17)
      - 20 in control logic
      - not run (20 of 20 on release 1.1's RTL)
      - 19 of 20 (95%)

@@ -346,5 +346,15 @@ Each row is a flow run that decided something. Slack is at the slow corner in ``
      - 0
      - 12,781 (synthesised)
      - 468,090
+   * - top_route_17
+     - utx_top
+     - ``make top-eco7 top-eco7-fix THREADS=12`` on top_route_16's third round in its build folder: a fourth ECO round with the clock step repeated (trunk repeaters for earlier repeaters), the top's sinks balanced into a 0.62 ns window on the partitions' registers, a stranded diode on ``dac_clk`` taken out and hold from the scan inputs repaired in shift; ``signoff run --release`` SIGNOFF PASS, 32 checks; own checks ``clock_tree`` (skew 0.595 ns) and ``flat_timing`` (hold +0.053 ns) pass, ``spares`` and ``utilization`` fail (top_route_17.rst)
+     - +0.241
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 12,781 (synthesised)
+     - 468,464
 
 Testbench runs that decided something are recorded beside the flow runs: ``offset_case.rst`` (the ``TIMING_OFFSET`` case on release 1.0 and on the fix of 59e12ad), ``fraction_reset_case.rst`` (the ``fraction`` case and the ``rst_n`` clear of ``dac_data`` on release 1.1's RTL and on the fixes) ``grid_case.rst`` (the S-CDMA frame offset cases ``grid`` and ``boundary``) and ``boundary_case.rst`` (the case ``boundary`` on the RTL before and after the fix of row Q10).

@@ -21,19 +21,19 @@ utx_top,bench_cycles_per_chip,26
 utx_top,bench_cycles_per_ten_samples,13
 utx_top,bench_sustained_end_ns,379804
 utx_top,bench_sustained_start_ns,174434
-utx_top,cell_area_um2,468090
+utx_top,cell_area_um2,468464
 utx_top,core_area_um2,7.16975e+06
 utx_top,die_area_um2,7.29742e+06
 utx_top,excepted_endpoints,2582
 utx_top,exceptions,18
-utx_top,hold_slack_ns,0.021942
+utx_top,hold_slack_ns,0.053008
 utx_top,max_delays_ns,6
 utx_top,period_ns,7.512
-utx_top,power_mw,199.029
-utx_top,setup_slack_ns,0.18676
+utx_top,power_mw,199.148
+utx_top,setup_slack_ns,0.240878
 utx_top,synth_cells,12781
 utx_top,timed_endpoints,27756
-utx_top,wire_length_um,2.11647e+06
+utx_top,wire_length_um,2.11736e+06
 utx_top-offset,bench_cycles,50566
 utx_top-offset,bench_cycles_per_chip,26
 utx_top-offset,bench_cycles_per_ten_samples,13
