@@ -37,7 +37,7 @@ Still open:
 - The ECO rounds' hold repair works at the fast corner alone. In top_route_15's first round it put a delay cell of 0.99 ns at slow on `s_axis_tvalid`, which left setup at -0.778 ns in func until the second round's setup repair resized it to a buffer. In top_route_16 the first round also left func setup at -0.775 ns at slow (the path was not read), and the second +0.124 ns.
 - The fourth round's skew step places the partitions' registers by the slow view's tree paths and reads the ECO's own extraction, about 5% under sign-off's at slow, so its window of 0.62 ns stands for about 0.65 ns of the 0.7 ns limit; the chip's skew came out at 0.595 ns. It pads early sinks with `sg13g2_buf_2`: eight registers behind one such pad read 229 ps of clock slew at slow and 141 ps at typical, under the 150 ps limit that holds at typical.
 - top_route_17's fourth round ran on top_route_16's third round in the same build folder; `make top` from an empty folder runs all four rounds in one go.
-- `make signoff` from a clean checkout: in a fresh clone of 54261d9 with an empty build folder it started at 12:24 UTC on 2 January. Sign-off gave SIGNOFF PASS for the partition (30 checks) and, at 18:37, for the top (31 checks; `lock` is not applicable in the clone, which has no copy of the specification's limits beside it). `make top` in that run rebuilt the base and all four ECO rounds with the base's route metrics and every round's report (`reports/eco*/eco.rpt`) equal line for line to those of top_route_17's build. The own checks, the last part of the target, had not ended when this was written.
+- `make signoff` from a clean checkout: in a fresh clone of 54261d9 with an empty build folder it started at 12:24 UTC on 2 January. Sign-off gave SIGNOFF PASS for the partition (30 checks) and, at 18:37, for the top (31 checks; `lock` is not applicable in the clone, which has no copy of the specification's limits beside it). `make top` in that run rebuilt the base and all four ECO rounds with the base's route metrics and every round's report (`reports/eco*/eco.rpt`) equal line for line to those of top_route_17's build. The own checks, the last part of the target, passed 9 of 11 with the figures of top_route_17, and failed `spares` and `utilization`, which `signoff/pending` lists, so the target ended with make's exit status 2 at 19:07.
 - `make release` has not run in a fresh clone on these commits.
 - The partition is over its utilization target: 52.2% after routing (45.5% as placed) against 52%, 2,328 um2 over (`signoff/pending`). Logic and flip-flops take 436,880 um2 (43.7%); the flow adds the clock tree (49,560 um2), hold delay cells (15,219 um2), spare cells (10,923 um2), tie cells (6,692 um2) and repair buffers (3,150 um2). The outline, 3,657 um2 under the die limit, cannot grow. The layout routed with no violation and passed sign-off.
 - No run shows that `dac_rst_n` now clears the FIFO's write side on a clock edge (row Q8). A zero-delay simulation cannot tell the two forms apart.
